@@ -40,7 +40,7 @@ for file in "${files[@]}"; do sources+=("$source_root/$file"); done
 
 # The RTL instantiates two kit cells (ICGx2 and BUFx4), taken from the scan check's models.
 python3 "$root/tb/scan/cell_models.py" --out "$build/cells" > /dev/null
-iverilog -g2012 -o "$build/xcheck.vvp" -s $tb "$here/$tb.sv" "${sources[@]}" "$root"/rtl/models/*.sv \
+iverilog -g2012 -I "$here" -o "$build/xcheck.vvp" -s $tb "$here/$tb.sv" "${sources[@]}" "$root"/rtl/models/*.sv \
   "$build/cells/cells_sequential.v" "$build/cells/cells_combinational.v" > "$build/compile.log" 2>&1 \
   || { grep -v "sorry: ifnone" "$build/compile.log" | grep -i error | head -20; fail "iverilog could not compile the $level RTL"; }
 timeout 600 vvp -n "$build/xcheck.vvp" > "$build/xcheck.log" 2>&1 \

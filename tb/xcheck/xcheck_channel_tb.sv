@@ -99,30 +99,7 @@ module xcheck_channel_tb;
   );
 
   // Checks
-  int errors = 0;
-  int failures [64];
-  string failure_names [64];
-  int samples = 0;
-  bit in_reset_window = 0;
-  bit after_reset_window = 0;
-
-  task automatic expect_known(input int output_index, input string name, input logic [63:0] value);
-    if ($isunknown(value)) begin
-      errors++;
-      if (failures[output_index] == 0)
-        $display("ERROR %0.3f ns: %s is %h after reset", $realtime, name, value);
-      failures[output_index]++;
-      failure_names[output_index] = name;
-    end
-  endtask
-
-  task automatic expect_idle(input string name, input logic value);
-    if (value !== 1'b0) begin
-      errors++;
-      if (errors <= REPORT_LIMIT)
-        $display("ERROR %0.3f ns: %s is %b in reset, must be 0", $realtime, name, value);
-    end
-  endtask
+`include "xcheck_checks.svh"
 
   // Sampled just after both core edges, so txc is seen high and low.
   always @(core_clk) begin
@@ -153,14 +130,6 @@ module xcheck_channel_tb;
     end
   end
 
-  function automatic int unknown_bits(input logic [159:0] value, input int width);
-    int count = 0;
-    for (int i = 0; i < width; i++)
-      if ($isunknown(value[i]))
-        count++;
-    return count;
-  endfunction
-
   // Reset sequence: both domains in reset from power-up, the return domain released first
   initial begin
     repeat (RESET_CORE_CYCLES) @(posedge core_clk);
@@ -179,18 +148,10 @@ module xcheck_channel_tb;
 
     // Data outputs are not control outputs; their unknown bits are listed for information.
     $display("data outputs, unknown bits at the end: group_data %0d of 160, group_block %0d of 8, read_slot %0d of 6, poison_slot %0d of 6, scan_out %0d of 8",
-             unknown_bits(group_data, 160), unknown_bits(160'(group_block), 8),
-             unknown_bits(160'(read_slot), 6), unknown_bits(160'(poison_slot), 6),
-             unknown_bits(160'(scan_out), 8));
-    $display("xcheck pfc_channel: %0d samples of the control outputs over %0d core cycles, %0d errors",
-             samples, CHECK_CORE_CYCLES, errors);
-    for (int i = 0; i < 64; i++)
-      if (failures[i] != 0)
-        $display("ERROR %s unknown in %0d of %0d samples", failure_names[i], failures[i], samples);
-    if (errors == 0)
-      $display("XCHECK PASS");
-    else
-      $display("XCHECK FAIL");
+             unknown_bits(group_data, 160), unknown_bits(640'(group_block), 8),
+             unknown_bits(640'(read_slot), 6), unknown_bits(640'(poison_slot), 6),
+             unknown_bits(640'(scan_out), 8));
+    report_verdict("pfc_channel");
     $finish;
   end
 

@@ -96,30 +96,7 @@ module xcheck_top_tb;
   );
 
   // Checks
-  int errors = 0;
-  int failures [64];
-  string failure_names [64];
-  int samples = 0;
-  bit in_reset_window = 0;
-  bit after_reset_window = 0;
-
-  task automatic expect_known(input int output_index, input string name, input logic [63:0] value);
-    if ($isunknown(value)) begin
-      errors++;
-      if (failures[output_index] == 0)
-        $display("ERROR %0.3f ns: %s is %h after reset", $realtime, name, value);
-      failures[output_index]++;
-      failure_names[output_index] = name;
-    end
-  endtask
-
-  task automatic expect_idle(input string name, input logic value);
-    if (value !== 1'b0) begin
-      errors++;
-      if (errors <= REPORT_LIMIT)
-        $display("ERROR %0.3f ns: %s is %b in reset, must be 0", $realtime, name, value);
-    end
-  endtask
+`include "xcheck_checks.svh"
 
   // Sampled just after both core edges, so txc is seen high and low.
   always @(core_clk) begin
@@ -149,14 +126,6 @@ module xcheck_top_tb;
     end
   end
 
-  function automatic int unknown_bits(input logic [639:0] value, input int width);
-    int count = 0;
-    for (int i = 0; i < width; i++)
-      if ($isunknown(value[i]))
-        count++;
-    return count;
-  endfunction
-
   // Reset sequence: every domain in reset from power-up, the APB and return domains released
   // first, then the core, as the testbench of the top does.
   initial begin
@@ -180,15 +149,7 @@ module xcheck_top_tb;
     $display("data outputs, unknown bits at the end: mc_samples %0d of 640, apb_prdata %0d of 32, scan_out %0d of 40",
              unknown_bits(mc_samples, 640), unknown_bits(640'(apb_prdata), 32),
              unknown_bits(640'(scan_out), 40));
-    $display("xcheck giglio_pfc: %0d samples of the control outputs over %0d core cycles, %0d errors",
-             samples, CHECK_CORE_CYCLES, errors);
-    for (int i = 0; i < 64; i++)
-      if (failures[i] != 0)
-        $display("ERROR %s unknown in %0d of %0d samples", failure_names[i], failures[i], samples);
-    if (errors == 0)
-      $display("XCHECK PASS");
-    else
-      $display("XCHECK FAIL");
+    report_verdict("giglio_pfc");
     $finish;
   end
 

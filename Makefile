@@ -291,3 +291,10 @@ handoff-giglio_pfc: $(handoff_top_views)
 	  echo "The partition in giglio_pfc.gds is $$merged, md5 $$(md5sum < $$merged | cut -c1-32)."; \
 	} | fold -s -w 100 >> $(HANDOFF_BUILD)/giglio_pfc.partial/manifest.txt
 	mv $(HANDOFF_BUILD)/giglio_pfc.partial $(HANDOFF_BUILD)/giglio_pfc
+
+# Layout pictures of both levels' final GDS, committed in runs/
+.PHONY: pictures
+
+pictures:
+	$(PYTHON_EXE) flow/layout_picture.py $(pfc_channel_results)/6_final.gds runs/pfc_channel_routed.png
+	$(PYTHON_EXE) flow/layout_picture.py $(call flow_results,giglio_pfc)/6_final.gds runs/giglio_pfc_routed.png

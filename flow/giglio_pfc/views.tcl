@@ -9,6 +9,7 @@ set objects $::env(VIEW_OBJECTS)
 set partition_views $::env(VIEW_PARTITION)
 set sdc_file $::env(VIEW_SDC)
 source $::env(FLOW_VARS)
+source [file dirname [file normalize [info script]]]/../view_outputs.tcl
 
 # Libraries
 # The partitions are timed through their own views of the same corner.
@@ -115,38 +116,9 @@ foreach name $ports {
 }
 
 # Clock-to-output, not derated
-if {![regexp -line {^set_load (\S+) \[all_outputs\]} $constraints -> load]} {
-  error "views.tcl: no output load in $sdc_file"
-}
-puts $file "load $load"
-unset_timing_derate
-sta::worst_slack_cmd max
-foreach name $ports {
-  if {[get_property [get_ports $name] direction] ne "output"} continue
-  set vertex [lindex [[sta::find_pin $name] vertices] 0]
-  foreach rf {rise fall} {
-    foreach side {min max} {
-      set found {}
-      set paths [$vertex path_iterator $rf $side]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock mark]} continue
-        set edge [expr {$mark eq "^" ? "rise" : "fall"}]
-        set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
-        set key "$clock $edge"
-        if {![dict exists $found $key] || ($side eq "max" ? $time > [dict get $found $key] : $time < [dict get $found $key])} {
-          dict set found $key $time
-        }
-      }
-      $paths finish
-      dict for {key time} $found {
-        puts $file "output $name $key $side $rf $time"
-      }
-    }
-  }
-}
+write_output_arcs $file $constraints $sdc_file $ports
 close $file
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results/giglio_pfc.lef
+  write_open_abstract $objects/giglio_pfc_bloated.lef $results/giglio_pfc.lef
 }

@@ -8,6 +8,7 @@ set stage $::env(VIEW_STAGE)
 set results $::env(VIEW_RESULTS)
 set objects $::env(VIEW_OBJECTS)
 source $::env(FLOW_VARS)
+source [file dirname [file normalize [info script]]]/../view_outputs.tcl
 
 define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -182,42 +183,9 @@ foreach name $ports {
 }
 
 # Clock-to-output, not derated
-# The top derates these arcs like any cell, so they are measured without derates, at the SDC's
-# output load. The model adds an outside load to the driver's own load but leaves out the wire
-# between the driver and the pin, which delays that load, so view_arcs.py adds the difference in
-# proportion to the load.
-if {![regexp -line {^set_load (\S+) \[all_outputs\]} $constraints -> load]} {
-  error "views.tcl: no output load in $::env(FLOW_SDC)"
-}
-puts $file "load $load"
-unset_timing_derate
-sta::worst_slack_cmd max
-foreach name $ports {
-  if {[get_property [get_ports $name] direction] ne "output"} continue
-  set vertex [lindex [[sta::find_pin $name] vertices] 0]
-  foreach rf {rise fall} {
-    foreach side {min max} {
-      set found {}
-      set paths [$vertex path_iterator $rf $side]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock mark]} continue
-        set edge [expr {$mark eq "^" ? "rise" : "fall"}]
-        set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
-        set key "$clock $edge"
-        if {![dict exists $found $key] || ($side eq "max" ? $time > [dict get $found $key] : $time < [dict get $found $key])} {
-          dict set found $key $time
-        }
-      }
-      $paths finish
-      dict for {key time} $found {
-        puts $file "output $name $key $side $rf $time"
-      }
-    }
-  }
-}
+write_output_arcs $file $constraints $::env(FLOW_SDC) $ports
 close $file
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results/pfc_channel.lef
+  write_open_abstract $objects/pfc_channel_bloated.lef $results/pfc_channel.lef
 }

@@ -4,13 +4,10 @@
 import re
 import sys
 
-# ASAP7 routing pitches in um
-PITCH = {
-    "M1": 0.036, "M2": 0.036, "M3": 0.036,
-    "M4": 0.048, "M5": 0.048,
-    "M6": 0.064, "M7": 0.064,
-    "M8": 0.080, "M9": 0.080,
-}
+# Spacing in um that ASAP7 asks of a shape wider than the layer's minimum width. An obstruction
+# counts as wide metal, so a wire to the pin must keep this far from it. One pitch (48 nm on M5)
+# left 1,100 spacing violations at the top's partition pins.
+WIDE_SPACING = {"M4": 0.072, "M5": 0.072, "M6": 0.072, "M7": 0.072}
 
 # Half a database unit at 1000 units a micron
 EPSILON = 0.0005
@@ -214,9 +211,9 @@ def open_pins(lines):
         by_edge = edge_pins[layer]
         count = sum(len(rects) for rects in by_edge.values())
         shapes = obstructions.get(layer, [])
-        if layer not in PITCH:
-            raise LefError(f"no routing pitch known for pin layer {layer}")
-        margin = PITCH[layer]
+        if layer not in WIDE_SPACING:
+            raise LefError(f"no wide-metal spacing known for pin layer {layer}")
+        margin = WIDE_SPACING[layer]
 
         blocked = [rect for edge, rects in by_edge.items() for rect in rects
                    if any(overlaps(window(rect, edge, margin), shape[2]) for shape in shapes)]

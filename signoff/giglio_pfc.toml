@@ -1,6 +1,8 @@
 # giglio_pfc sign-off, the top level with its four partitions
 include = "signoff/giglio_pfc.limits.toml"
 design = "designs/giglio_pfc.json"
+# Four hardened partitions and 112,000 placed cells: every tool gets three times its time-out.
+patience = 3
 
 [vars]
 stage = "6_final"

@@ -296,3 +296,137 @@ Still open after the second round
   it. Its net was not looked at.
 - ``rtl`` and ``port_buffers`` are unchanged and stay open for the reasons given above.
 - ``runs/signoff.csv`` was written by this run and has not been committed yet.
+
+Third ECO round
+---------------
+
+The third round adds four repairs to ``flow/pfc_channel/eco.tcl`` and again starts from the
+routed base database, so the edits of both earlier rounds are made in the same session. This
+time only the nets of new, resized and moved cells lose their wires. A swap to another Vt keeps
+the footprint and pins, so such a cell is held in place and keeps its wiring. Every other net
+keeps the routing of the base database: 29,545 of its 30,000 nets come out identical in the DEF
+(12,974 after the second round), and 266 of the 275 request link nets. The nine others are the
+outputs of the six scan taps that the first round resized and the flop outputs of lanes 1, 3 and
+24, whose taps moved.
+
+- Every address gate enable with less than 15 ps of slack and over 80 ps of slew at SS gets a
+  ``BUFx4`` beside its driver. These were entries 20 and 21, whose last gate (``NOR2x2``)
+  drove 30 to 40 um of wire to the ICG at 105 ps. Once routed, gate, buffer and wire took 61 to
+  77 ps at SS where the gate alone had taken 47 ps, and the ICG's setup fell by only 6 to 11 ps,
+  so entry 20 went from +13.5 to -4.9 ps. The four RVT cells left on the worst paths into both
+  enables (``_30336_``, ``_35011_``, ``_35017_``, ``_35018_``) now take their LVT twins.
+- ``place4391`` keeps its ``BUFx5``, and the 16 loads that saw over 250 ps get a second driver
+  (``BUFx6f``) at their centre, at x = 97 um. The worst load on the two nets is now 107 ps at SS.
+- The link reset flag gets its own clock buffer (``BUFx4``), placed beside the upper tree buffer
+  that fed it and driven from that buffer's input. Its clock pin is at 17 ps at TT, and the flag
+  is clocked 20 ps earlier than before at SS.
+- The setup sizing takes every path within 5 ps of the limit, because sign-off read the second
+  round 4 ps worse than the ECO's own session. On the base database it picked the same buffers as
+  before.
+
+Detailed routing of the changed nets (34 cells, 55 nets) stopped once on a scan enable pin that
+no edit had touched, as in the first round::
+
+  [ERROR DRT-1231] Pin u_decompressor.tile_low\[166\]$_DFF_P_/SE does not have access point
+
+The script now catches that error, takes the wires out of the nets it names, and routes again in
+the same session. The second attempt ended with 0 violations (1,372 after the first pass, none
+after the eighth) after 69 minutes on 3 threads, and the whole ECO script took 86 minutes, the
+stopped attempt included. The router sweeps the whole partition in its first pass even when few nets
+are open, so the incremental route saved little time. It was kept because it leaves the lanes
+as they were timed. The design area is 5,533 um2 (50%).
+
+The LVT swaps of the enable paths were found after routing. They were made on the routed
+database by the same commands in a short session of their own, and the flow's report and GDS
+steps were run again. ``eco.tcl`` now makes them before placement, where a same-footprint swap
+changes neither placement nor routing. Run again from the base database and stopped before
+detailed routing, it gave the same 32,021 cells, masters and origins as the finished database.
+Its routing was not run again. An earlier start of this round, with the flag's buffer placed at
+the flag, was stopped before routing because the session's setup had dropped to -9.8 ps. That
+figure turned out to come from the enable buffers, whose new wires the session cannot see, and
+not from the flag.
+
+Sign-off figures (``signoff run signoff/pfc_channel.toml -j 3 --record``), and the lane figures
+from ``make -f flow/flow.mk pfc_channel-lane-skew``. Times in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - second ECO
+     - third ECO
+   * - setup, func SS
+     - 0
+     - -0.6 (2 endpoints)
+     - +3.4 (entry 21's gate enable)
+   * - output setup of the lanes, func SS and FF
+     - 0
+     - met
+     - +2.2, +0.09 (``tx_lane[46]``)
+   * - hold, func SS and FF
+     - 0
+     - +20.0, +5.8
+     - +21.2, +3.3
+   * - output hold of the lanes, func SS
+     - 0
+     - -0.002 (``tx_lane[7]``)
+     - +0.47 (``tx_lane[10]``)
+   * - hold, shift SS and TT
+     - 0
+     - +10.2 (SS)
+     - +10.5, +9.7
+   * - data pin slew at SS
+     - 320
+     - 339.5 (9 pins)
+     - 300.6 (``launch_lane[37]/D``, untouched)
+   * - register clock pin slew at TT
+     - 60
+     - 63.2 (1 pin)
+     - 50.6
+   * - lanes minus ``txc`` at SS, late and early
+     - 6.8, -27
+     - 4.6, -27.0
+     - 4.6, -26.5
+   * - the same at FF
+     - 6.8, -27
+     - 6.8, -12.1
+     - 6.7, -11.6
+   * - return clock minus data spread at SS
+     - 40
+     - 40.7
+     - 39.9
+   * - ``core_clk`` registers at SS, min, mean, max
+     - 545 to 645 with the top
+     - 269, 332, 434
+     - 263, 333, 434
+
+The sign-off run ended with these lines:
+
+::
+
+  OPEN  electrical   12 of 13 items passed, 290 s
+          fail port_buffers: 49 ports meet logic with no buffer or pad between: tx_lane[0], tx_lane[10], tx_lane[11], tx_lane[12], tx_lane[13] and 44 more [open: ...]
+  PASS  slack        42 of 42 items passed, 290 s
+  PASS  clocks       13 of 13 items passed, 722 s
+  OPEN  rtl          5 of 6 items passed, 1029 s
+  SIGNOFF OPEN pfc_channel (not signed off): 25 passed; open: rtl, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+A first sign-off run on the same database failed only because six rows of ``signoff/pending``
+no longer had a miss under them. Those rows were removed and the run was repeated.
+
+The views were written again from the new ``6_final``, now with the abstract's edge pins open on
+M5 (pins and outline are unchanged), and ``make -f flow/flow.mk pfc_channel-views-check`` passed
+at SS and FF (1,824 figures within 5 ps, worst 0.06 ps).
+
+Still open after the third round
+--------------------------------
+
+- ``rtl`` and ``port_buffers`` are unchanged and stay open for the reasons given above. No port
+  buffer was tried in this round.
+- Several margins are thin: the lanes' late side at FF (+0.09 ps of setup), their early side at
+  SS (+0.47 ps of hold), entry 21's gate enable (+3.4 ps) and the return spread (39.9 of 40 ps).
+  Hold from the link reset flag fell to +5.5 ps at FF, because its clock now comes earlier.
+- The write clock pins of slot macros 2 and 3 share one leaf and see 296 and 352 ps at SS (270 and
+  353 ps on the base database). Sign-off's electrical check reports no pin over its limit, so it
+  does not judge these macro pins. They were not looked at further.

@@ -40,11 +40,13 @@ proc drive_loads {name master loads {near NULL}} {
   return $inst
 }
 
-# Starting point, to tell new and resized cells from the rest after the edits
+# Starting point, to tell new, resized and moved cells from the rest after the edits
 remove_fillers
 set masters_before {}
+set origins_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set origins_before [$inst getName] [$inst getOrigin]
 }
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
@@ -150,7 +152,9 @@ foreach entry {15 21} {
 # each net's wiring as it is.
 set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
 set upsized 0
-foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
+# Paths within 5 ps are taken too, because sign-off read the second round 4 ps worse than
+# this session, whose SPEF lacks the new wires.
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 5.0] {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 50.0} continue
@@ -183,37 +187,84 @@ foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_p
   }
 }
 
+# Enable buffers
+# The last gate on the worst enable paths (NOR2x2 or AOI21x1) drives 30 to 40 um of wire to the
+# ICG and reaches it at about 100 ps, where the ICG wants 83 ps of setup at SS (70 ps at a sharp
+# edge). Every enable with less than 15 ps of slack and over 80 ps of slew gets a BUFx4 beside
+# its driver, which then sees only the buffer.
+set enable_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set index 0
+foreach pin [get_pins -hierarchical *u_address_gate/u_icg/ENA] {
+  if {[get_property $pin slack_max] >= 15.0 || [get_property $pin slew_max] <= 80.0} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [driver_of [$iterm getNet]]
+  puts "Enable buffer, [get_full_name $pin]: [get_property $pin slack_max] ps, [get_property $pin slew_max] ps slew, BUFx4 beside [$driver getName]"
+  drive_loads enable_buffer_[incr index] $enable_buffer [list $iterm] $driver
+}
+
+# Enable buffer paths
+# Once routed, gate, buffer and wire took 61 to 77 ps at SS where the gate alone had taken 47 ps,
+# and the ICG's setup fell by only 6 to 11 ps. So the RVT cells left on the worst paths into the
+# two buffered enables take their LVT twins, which needs no new wiring.
+foreach name {_30336_ _35011_ _35017_ _35018_} {
+  set inst [$block findInst $name]
+  if {![regexp {^(.+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> cell]} continue
+  puts "Enable buffer path: $name $cell to LVT"
+  $inst swapMaster [$db findMaster ${cell}_ASAP7_75t_L]
+}
+
 # Data slew
-# The queue's insert slot select (place4391, BUFx5) fans out to 18 gates across 40 um and
-# reaches them at up to 333 ps at SS. Every buffer with a load over 300 ps goes up to BUFx12f.
+# The queue's insert slot select (place4391) fans out to 18 loads across 40 um. Its wire sets
+# the slew, since a BUFx12f in its place still left nine loads at 339 ps. So every data net with
+# a load over 300 ps at SS gets a second driver at the centre of its loads over 250 ps.
+set slew_buffer [$db findMaster BUFx6f_ASAP7_75t_R]
+set index 0
 foreach cell [get_cells -filter "ref_name =~ BUFx*"] {
   set inst [sta::sta_to_db_inst $cell]
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$inst isDoNotTouch]} continue
-  if {![regexp {_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> flavor]} continue
   set worst 0.0
+  set far {}
   foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"] {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > 250.0} { lappend far [sta::sta_to_db_pin $pin] }
   }
   if {$worst <= 300.0} continue
-  puts "Data slew: [$inst getName] [[$inst getMaster] getName] to BUFx12f ($worst ps)"
-  $inst swapMaster [$db findMaster BUFx12f_ASAP7_75t_$flavor]
+  puts "Data slew: [$inst getName] ($worst ps), second driver for [llength $far] loads"
+  drive_loads slew_buffer_[incr index] $slew_buffer $far
 }
+
+# Link reset flag clock
+# clock_balance.tcl hangs the link reset flag from an upper tree net beside 12 leaf buffer
+# inputs, and each reroute moved its clock pin's slew around the 60 ps limit at TT (63.2 ps in
+# the second round). A BUFx4 beside that net's driver, fed from the driver's own input, now
+# clocks the flag alone. The flag keeps its lead that way (it came 20 ps earlier at SS). A buffer
+# at the flag itself would add about 15 ps, and the enable paths that start at the flag had 1 ps
+# to spare at SS on the routed database.
+set flag_pin [sta::sta_to_db_pin [get_pins {u_return_link.u_link_control.link_in_reset$_SDFFE_PP1P_/CLK}]]
+set flag_driver [driver_of [$flag_pin getNet]]
+set flag_buffer [drive_loads link_reset_clock [$db findMaster BUFx4_ASAP7_75t_L] [list $flag_pin] $flag_driver]
+[$flag_buffer findITerm A] disconnect
+[$flag_buffer findITerm A] connect [[$flag_driver findITerm A] getNet]
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Only new and resized cells are placed, and the rest stays where it was routed.
-set moved {}
+# Only new and resized cells are placed, and the rest stays where it was routed. A swap to
+# another Vt keeps the footprint and pins, so such a cell is held with the rest.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} name
+  return $name
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    dict set moved $inst 1
+  if {![dict exists $masters_before $name]} continue
+  set before [$db findMaster [dict get $masters_before $name]]
+  if {[footprint $before] eq [footprint [$inst getMaster]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -224,21 +275,61 @@ foreach inst $locked {
 }
 
 # Routing again
-# Detailed routing after the incremental global route reroutes every net from its guide, and
-# with the old wires left in place it stopped with DRT-1231 on an untouched scan enable pin. So
-# every signal and clock wire is taken out and the whole partition is routed from the guides.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+# Only the nets of new, resized and moved cells lose their wires, so that every other net, the
+# request lanes among them, keeps the routing that was timed. The second round routed every net
+# again from the guides, which took 48 minutes and moved untouched lane wiring.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name]
+      && [footprint [$db findMaster [dict get $masters_before $name]]] eq [footprint [$inst getMaster]]
+      && [dict get $origins_before $name] eq [$inst getOrigin]} continue
+  lappend changed $inst
+}
+set rerouted {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set rerouted $net 1
   }
 }
-puts "ECO: [dict size $moved] new or resized cells, $rerouted nets routed again"
+dict for {net unused} $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [llength $changed] new, resized or moved cells, [dict size $rerouted] nets routed again"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(ECO_RESULTS)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+# Detailed routing can stop with DRT-1231 (a pin without an access point) on an untouched net,
+# a scan enable each time so far. That net loses its wires too, and routing starts again in the
+# same session.
+set route [list detailed_route -output_drc $::env(ECO_RESULTS)/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
+set attempt 1
+while {[catch {tee -variable route_log $route} message]} {
+  set blocked {}
+  if {![info exists route_log]} {
+    set route_log ""
+  }
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm NULL
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    }
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend blocked [$net getName]
+    }
+  }
+  if {[llength $blocked] == 0 || [incr attempt] > 4} {
+    error "detailed route stopped: $message"
+  }
+  puts "ECO: detailed route attempt $attempt, wires taken out of [join $blocked {, }]"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -179,19 +179,12 @@ is 938 ps in the latency run. The testbench itself holds the same figure to 20 c
 Latest results
 --------------
 
-The top's final database did not exist when these scripts were written, so the latest runs
-read copies in ``build/levels/inputs``:
-
-* the partition's final results of 23:23 UTC on 22 December (``6_final.odb``, ``.v``,
-  ``.spef``), as the flow wrote them;
-* the top's database after its clock tree (``4_cts.odb`` of 23:24, not routed), its netlist,
-  and a SPEF estimated from placement (``estimate_parasitics -placement -spef_file``). The
-  top's figures and every path through the top are therefore estimates.
-
-The runs were ``make -k -j3 flat-timing clock-levels final-layout-pfc_channel`` with
-``LEVELS_TOP`` and ``LEVELS_PARTITION`` on those copies (6.2 minutes), ``make -k
-final-layout-giglio_pfc`` on the top's placed database described under Bad inputs, and ``make
-function-giglio_pfc SIGNOFF_JOBS=1`` then ``make bench-figures`` on commit 1b6d9cb.
+The latest runs read both levels' final databases as the flow left them: the partition's third
+ECO round (``build/flow/results/asap7/pfc_channel/eco``, written at 05:41 UTC on 23 December)
+and the top's fourth detailed route with its finish (``build/flow/results/asap7/giglio_pfc/base``,
+06:16), each with its ``6_final`` netlist and extracted SPEF. The run was ``make -k -j3
+flat-timing clock-levels final-layout`` on commit f135de8 (about 10 minutes). The bench figures
+come from the top's sign-off run of the same databases.
 
 .. list-table::
    :header-rows: 1
@@ -203,64 +196,57 @@ function-giglio_pfc SIGNOFF_JOBS=1`` then ``make bench-figures`` on commit 1b6d9
      - 0 SPEF warnings, 0 loaded nets unannotated, in every session
      - met
    * - flat timing, ``func``
-     - SS setup WNS -189.0 ps, hold WNS -174.9 ps; FF setup WNS -22.0 ps, hold WNS -187.9 ps
+     - SS setup WNS -1,074.2 ps, hold WNS -336.6 ps; FF setup WNS -223.9 ps, hold WNS -286.8 ps
      - FAIL
    * - flat timing, ``shift``
-     - SS setup WNS -564.2 ps, hold WNS -694.7 ps; FF setup WNS -249.0 ps, hold WNS -440.3 ps
+     - SS setup WNS -1,215.8 ps, hold WNS -466.3 ps; FF setup WNS -896.6 ps, hold WNS -322.4 ps
      - FAIL
-   * - paths across the partition pins, ``func``
-     - SS setup WNS -45.0 to -55.0 ps, hold WNS -23.5 to -33.2 ps; FF hold down to -108.2 ps
-       (``u_channel1`` ``group_block`` into the top)
+   * - paths across the partition pins, ``func`` SS
+     - setup WNS -48.9 to -375.1 ps (the top's timeout configuration into the slot managers),
+       hold WNS -22.1 to -85.2 ps
      - FAIL
    * - paths across the partition pins, ``shift`` SS
-     - setup WNS -402.4 to -564.2 ps, from ``scan_in`` to each partition's first chain flop,
+     - setup WNS -306.4 to -1,215.8 ps, from ``scan_in`` to each partition's first chain flop,
        which is a falling-edge capture flop and so gets half a period; hold WNS down to
-       -694.7 ps from the partitions into the top
+       -466.3 ps from the partitions into the top
      - FAIL
    * - request lanes against ``chN_txc``, ``func``
-     - SS setup WNS -45.0 to -45.4 ps, hold WNS +34.9 to +35.1 ps; FF setup -21.6 to -22.0 ps
+     - SS setup WNS -47.0 to -48.9 ps, hold WNS +37.7 ps or more; FF setup -22.6 to -23.5 ps
      - FAIL
    * - return lanes at the capture flops, ``func``
-     - SS setup WNS +502.2 ps, hold WNS -23.5 to -31.5 ps; FF hold +159.1 ps or more
+     - SS setup WNS +501.4 ps, hold WNS -22.1 to -29.8 ps; FF hold +160.1 ps or more
      - FAIL
    * - ``core_clk`` insertion, SS
-     - top 461.6 to 797.7 ps (mean 658.5), partitions' flops 682.3 to 835.5, 652.8 to 806.0,
-       653.4 to 806.6 and 679.9 to 833.1 ps (``u_channel0`` to ``u_channel3``), mean 689.9 ps
+     - both levels 431.3 to 997.1 ps, mean 699.1 ps; the top's own flops span the whole range,
+       the partitions' flops 614 to 785, 601 to 772, 704 to 875 and 651 to 822 ps
+       (``u_channel0`` to ``u_channel3``)
      - FAIL
    * - ``chN_rx_clk`` insertion, SS
-     - 392.2 to 441.9 ps at each partition's 857 flops
+     - 390.8 to 440.6 ps at each partition's 857 flops
      - FAIL
    * - return lane capture flops against the ``rx_clk`` mean
-     - +29.5 to +34.4 ps at SS, +7.7 to +12.2 ps at FF
+     - +29.1 to +33.7 ps at SS, +7.4 to +11.6 ps at FF
      - FAIL
-   * - ``core_clk`` port registers against the mean
-     - SS: top -92.6 to +107.5 ps, partitions -23.0 to +39.4 ps (``u_channel0`` and
-       ``u_channel3`` late)
+   * - ``core_clk`` port registers against the mean, SS
+     - top -111.0 to +122.7 ps, partitions -66.0 to +71.9 ps
      - FAIL
-   * - ``pfc_channel`` SLVT, utilization, aspect
-     - 99 of 29,921 cells (0.33%), 49.9% without fill, 185.328 x 62.640 um (2.959)
+   * - ``pfc_channel`` SLVT, utilization, aspect, floorplan check
+     - 99 of 29,931 cells (0.33%), 49.9% without fill, 185.328 x 62.640 um (2.959); floorplan
+       check passes
      - met
-   * - ``pfc_channel`` floorplan check on the copy
-     - chains 1 to 7 reported broken at ``scan_in``: the new hold cells ``scan_delay_N``
-       (``HB4xp67``) behind the input buffers are not among the cells that its chain walker
-       passes
-     - FAIL (the check's walker, not shown to be the chains)
-   * - ``giglio_pfc`` SLVT, channels (placed top)
-     - 0 of 52,408 cells, channels 5.022 um
+   * - ``giglio_pfc`` SLVT, utilization, channels, keep-out, floorplan check
+     - 0 of 70,711 cells, 68.0% without fill, channels 5.04 um, none of 1,363,071 routed
+       shapes in the keep-out; floorplan check passes
      - met
-   * - ``giglio_pfc`` keep-out (placed top)
-     - the database has no routed wires
-     - FAIL (not routed)
    * - bench figures
      - 68.23 GB/s, 14.4 core cycles
      - met
 
-Inside each partition the flops now spread by 153.2 ps at SS, from the link reset flag
-(``link_in_reset``) to the request queue's entries, so no insertion at the top can hold every
-``core_clk`` sink within the 100 ps window. The partition's database of 21:01 spread by
-97.0 ps. With that database the ``rx_clk`` flops read 347.8 to 378.7 ps behind the top's placed
-database without a tree, and 410.4 to 441.3 ps behind its clock tree, so the top's path to the
-``rx_clk`` pins adds about 63 ps.
+The top's routed clock tree explains most of the figures above. Its wires to the lane 2 part of
+the strip were detoured around the lane 2 descriptor macro (``runs/top_route.rst``), so the
+top's flops spread over 566 ps, and partition 2's pin is reached some 100 ps later than
+partition 1's. Inside each partition the flops spread by 171 ps at SS, from the link reset flag
+to the request queue's address gate branches, which are 40 ps late on purpose.
 
 Bad inputs
 ----------
@@ -300,4 +286,4 @@ routing), with its netlist and a SPEF estimated from placement:
 
 Because that top has no clock tree, the slack and insertion checks also fail on the good
 inputs, so only the SDC case's 200 ps shift shows that those two read what they are given. The
-cases are to be run again once the final results of both levels exist.
+cases have not been run again on the final results of both levels.

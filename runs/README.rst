@@ -139,6 +139,16 @@ the stage did not produce that figure.
      - 0
      - 5,532 um2, 50%
      - ``partition_route.rst``
+   * - ``pfc_channel``
+     - third ECO round, changed nets routed only, f135de8
+     - sign-off, OPEN
+     - +0.09 (FF)
+     - 0
+     - +0.47 lane output hold
+     - \-
+     - 0
+     - 5,472 um2, 50%
+     - ``partition_route.rst``
    * - ``giglio_pfc``
      - first placement, cfdc1dc
      - global placement
@@ -229,12 +239,23 @@ the stage did not produce that figure.
      - 15,240 router violations left
      - 66.0%
      - ``top_route.rst``
+   * - ``giglio_pfc``
+     - fourth detailed route, finish with the round-3 partition
+     - sign-off, FAIL
+     - -1,074.2
+     - -364,400
+     - -336.6 SS, -286.8 FF
+     - 0
+     - 1,102 router violations
+     - 68.0%
+     - ``top_route.rst``
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each level, written by
 ``signoff run --record``, which the ``record`` check compares later runs with.
 
-Synthesis counts are in ``synthesis.rst``. The layout pictures are ``pfc_channel_placed.png``
-and ``giglio_pfc_placed.png``, both after global placement of the first runs.
+Synthesis counts are in ``synthesis.rst``. The layout pictures ``pfc_channel_routed.png`` and
+``giglio_pfc_routed.png`` show M1 to M7 of each level's final GDS, drawn by ``make pictures``
+(``flow/layout_picture.py``).
 
 The first detailed route of the partition stopped on slot macro pins off the M4 track grid
 (``partition_route_pins.rst``). Global-route figures of the partition come from the flow's own

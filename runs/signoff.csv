@@ -1,4 +1,26 @@
 name,figure,value
+giglio_pfc,bench_cycles,6401
+giglio_pfc,bench_hit_rate,0
+giglio_pfc,bench_latency_cycles,14.4
+giglio_pfc,bench_link_gbytes_per_s,66
+giglio_pfc,bench_port_groups_per_cycle,3.985
+giglio_pfc,bench_return_gbytes_per_s,68.23
+giglio_pfc,bench_window_end_ns,6383.6
+giglio_pfc,bench_window_start_ns,1736.7
+giglio_pfc,cell_area_um2,11351
+giglio_pfc,core_area_um2,89257.8
+giglio_pfc,die_area_um2,91151.3
+giglio_pfc,excepted_endpoints,2080
+giglio_pfc,exceptions,19
+giglio_pfc,hold_slack_ns,-0.731605
+giglio_pfc,max_delays_ns,12.814
+giglio_pfc,multicycles,-1
+giglio_pfc,period_ns,0.938
+giglio_pfc,power_mw,43.2888
+giglio_pfc,setup_slack_ns,-1.0742
+giglio_pfc,synth_cells,50664
+giglio_pfc,timed_endpoints,65802
+giglio_pfc,wire_length_um,617075
 pfc_channel,bench_cycles,6401
 pfc_channel,bench_hit_rate,0
 pfc_channel,bench_latency_cycles,14.4
@@ -7,17 +29,17 @@ pfc_channel,bench_port_groups_per_cycle,3.985
 pfc_channel,bench_return_gbytes_per_s,68.23
 pfc_channel,bench_window_end_ns,6383.6
 pfc_channel,bench_window_start_ns,1736.7
-pfc_channel,cell_area_um2,4347.81
+pfc_channel,cell_area_um2,4348.32
 pfc_channel,core_area_um2,11078
 pfc_channel,die_area_um2,11608.9
 pfc_channel,excepted_endpoints,247
 pfc_channel,exceptions,19
-pfc_channel,hold_slack_ns,-2e-06
+pfc_channel,hold_slack_ns,0.000465
 pfc_channel,max_delays_ns,10.938
 pfc_channel,multicycles,-1
 pfc_channel,period_ns,0.938
-pfc_channel,power_mw,41.825
-pfc_channel,setup_slack_ns,-0.000598
+pfc_channel,power_mw,41.8328
+pfc_channel,setup_slack_ns,9e-05
 pfc_channel,synth_cells,26138
 pfc_channel,timed_endpoints,20771
-pfc_channel,wire_length_um,213553
+pfc_channel,wire_length_um,213597

@@ -200,31 +200,169 @@ Results
      - \-
      - 66.0%
    * - rebuild, partition pins opened
-     - detailed route, second pass
+     - detailed route, second pass (stopped with the session)
      - as above
      - as above
      - 0
      - 19,929 router violations in the second pass
      - 
+   * - fourth detailed route, finish, round-3 partition
+     - GDS, full sign-off
+     - -1,074.2 (SS, ``u_lane2`` block counters across the lane 2 macro)
+     - -336.6 SS, -286.8 FF
+     - 0
+     - 1,102 router violations (1,100 against the partition abstract)
+     - 68.0%
 
-Sign-off was not run: the top has no routed database yet, so there is no GDS, SPEF or final
-netlist, and no layout picture of the routed top.
+
+Fourth detailed route and finish
+--------------------------------
+
+The third route was stopped with the session, so detailed routing was started again from the
+same global route, at 12 threads (ORFS ``do-5_2_route``, ``PARTITION_VIEWS`` as before). It
+took 2 h 29 min and 30.4 GB. The first pass left the same 26,681 violations as before, the
+second 4,578, and from the fourth iteration on the count stayed near 1,110 until the router's
+64th and last::
+
+    [INFO DRT-0199]   Number of violations = 1102.
+    Viol/Layer          M4     M5     M6
+    Metal Spacing        4   1099      0
+    Short                0      0      2
+
+Every M5 and M4 spacing violation lies between a wire into a partition's north pin and the
+abstract's obstruction beside it (``inst:u_channel0 net:emit_slot[4]`` at y = 66.88 to 66.96
+um). The access copy left one 48 nm track open on either side of each pin, but the router
+counts an obstruction as wide metal, for which the technology asks 72 nm on M4 to M7
+(``SPACINGTABLE ... WIDTH 0.025 0.072``). ``flow/open_pin_access.py`` now opens 72 nm (764f6d1),
+for the next run. The two M6 shorts sit in the link buffer rows under partition 2.
+
+The finish (fill, final report, GDS merge) took the round-3 partition: its GDS, LEF and views
+were copied to ``build/flow/partition_views_eco3`` and named as ``PARTITION_VIEWS``, and the
+merge log lists that GDS with the kit's two cell libraries. The final report's worst setup
+slack was -1,074.2 ps.
+
+Detours at the strip's centre
+-----------------------------
+
+The worst path runs through nets with 37 to 47 fF of load between cells 20 to 40 um apart,
+with slews of 300 to 640 ps. Their routes are several times longer than their pins' spread::
+
+    Net clknet_1_1_0_core_clock detailed route wire length: 365.64um    (pins 46 um apart)
+    Net net7420 detailed route wire length: 243.39um                    (pins 37 um apart)
+
+Across the whole top, 107 nets are routed longer than three times their half perimeter plus
+20 um, and 72 of them lie between x = 350 and 400 um above y = 90 um. The lane 2 descriptor
+macro stands there, at x = 381.8 to 398.6 um and y = 67.0 to 109.0 um, against the west end of
+lane 2's stretch and so at the centre of the strip, where the merge, the mapper and the
+registers gather all four lanes. The macro closes M1 to M4, which leaves only the 10 um above it
+to the strip's own wiring, and global routing needed 24 extra rounds to clear that overflow by
+detours. The clock tree suffers the same way: ``core_clk`` sinks at both levels span 431 to 997
+ps at SS after routing (566 ps of skew), against 604 to 724 ps estimated after the tree, and
+partition 2's registers sit some 100 ps later than partition 1's.
+
+The floorplan now puts the lane 2 and lane 3 macros at the east ends of their stretches
+(``DESCRIPTOR_MACRO_EDGES`` in ``flow/giglio_pfc/config.mk``), so that no macro stands between
+x = 208 and 550 um, and the clock balance takes the round-3 partition's insertion (333 ps and
+339 ps at SS). The routed top described here was built with every macro at the west end.
+Timing after global routing was not read before detailed routing started, so the detours,
+which the global route already held, were found only after the finish.
+
+Two more causes stand out in the sign-off figures. ``test_mode`` runs unbuffered over 801 um
+to its eight clock-mux inputs (2.5 ns of slew; it is held by case analysis in both modes, so
+no path is timed through it, but the slew limit applies), and the scan-mode reset
+synchronizer's clock comes 767 ps before the mean of ``scan_clk``'s port registers.
+
+Flat timing across the partition pins shows one more cause that is not the floorplan's.
+Synthesis merged the four lanes' copies of the slot timeout register into one, in ``u_lane3``,
+which then drives all four partitions' ``timeout_limit`` across the die (-375.1 ps into
+``u_channel3`` at SS, -104.1 ps into ``u_channel0``). Each lane must keep its own copy.
+
+Sign-off
+--------
+
+``signoff run signoff/giglio_pfc.toml -j 8 --record`` on the finished top (06:26 to 07:13,
+``patience`` 3) ended::
+
+  SIGNOFF FAIL giglio_pfc (not signed off): 22 passed; failed: macros, routing, lvs, slack,
+  clocks, electrical, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - passed
+     - lock, size, placement, design, structure, grid, crossings, parasitics, corners, bench
+       (21 items), coverage, equiv, power, ir, exceptions, constrained, sdc, gatesim, rtl,
+       mutants, drc (0 violations on 198 of 988 windows), goals
+   * - slack
+     - ``func`` SS setup -1,074.2 ps (1,192 of 32,292 endpoints), hold -336.6 ps (2,944);
+       FF setup -223.9 ps, hold -286.8 ps; request lanes through the views -87.1 ps at SS;
+       ``shift`` SS hold -731.6 ps
+   * - clocks
+     - ``core_clk`` port registers 113.9 ps from their mean at SS (limit 46.9), clock pin
+       slew up to 649 ps at TT (484 pins), the ``scan_clk`` reset synchronizer 767 ps early
+   * - electrical
+     - 399 slew pins at SS, ``test_mode`` worst at 2.5 ns; 5 capacitance pins
+   * - routing, lvs
+     - the 1,100 spacing violations against the partition abstract and the 2 M6 shorts
+   * - macros
+     - ``lef/pfc_channel``: the database's own copy of the abstract (read at the floorplan,
+       pins covered) differs from the opened LEF that detailed routing used and that is
+       handed off
+   * - levels
+     - the partition's run was being repeated when the top's run read it; a run of ``--only
+       levels,macros`` afterwards gave OPEN, because the partition's run is OPEN
+
+Placed cells 70,711 (47,595 logic cells, 15,507 registers), utilization 68.0%, 617,075 um of
+wire, 756,757 vias. Static IR drop was 0.87% on VDD and 0.81% on VSS (limit 1.0%), but that
+run's notes say that the partitions drew only what their Liberty states, which is nothing, so
+the figure leaves out the four partitions' 42 mW each. The sign-off configuration now gives
+``power.macro_mw`` for the partition from its own run.
 
 Open
 ----
 
-- Detailed routing of the top had not finished when this record was written.
-- The top's ``core_clk`` sinks spread over 120 ps at SS (604 to 724 ps) against the plan's 100 ps
-  window, and both levels sit some 55 ps over the planned 595 ps. The partitions' pins came out
-  55 to 75 ps later than aimed at. The tree builder's own spread is the cause, and neither of
-  the leaf-balancing tries narrowed it.
-- Hold at FF on 539 endpoints (scan inputs between far-apart leaves, and the descriptor macros'
-  address inputs, which need about 50 ps at every corner).
-- ``mc_ready`` setup (52 endpoints, -136.9 ps), which needs a registered ready in the RTL.
-- The request lanes through the partition views (-86.7 ps SS), to be judged flat.
-- The partition's abstract covers its own pins on M5. The top opens them in a copy, which the
-  partition's LEF should make unnecessary.
-- The routed top was to take the round-2 partition (GDS and views in
-  ``build/flow/results/asap7/pfc_channel/eco``) at the finish stage. Its tree was balanced for the
-  partition of 20:01 (305 ps and 295 ps at SS), while the round-2 partition has 332 ps and 338 ps,
-  so its return-clock sinks would come some 43 ps later.
+- The top is to be rebuilt from the floorplan with the descriptor macros off the strip's centre,
+  ``test_mode`` buffered, the clock balanced to the round-3 partition (333 ps and 339 ps at
+  SS) and the partition's abstract open by 72 nm from the start. Timing at global route must
+  be read before detailed routing starts.
+- ``mc_ready`` into the merge's sample clock gates (-156.7 ps at SS after the tree in the trial
+  below) needs a registered ready in the RTL.
+- The slot timeout register must stay one copy per lane.
+- Shift mode: ``scan_in`` reaches the falling-edge capture flop at the head of each partition's
+  chain 0 with half a scan period.
+
+Trial: descriptor macros off the centre
+---------------------------------------
+
+To judge the new floorplan before the next full run, the top was taken from the same synthesis
+through floorplan, placement, tree and global routing in a flow variant of its own
+(``FLOW_VARIANT=spread``, 4 threads, 06:36 to 07:17), with lanes 2 and 3's macros at the east
+ends of their stretches (x = 550.4 and 740.4 um) and the round-3 partition's views. From the
+stage reports at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route
+     - routed top (every macro west)
+     - trial (lanes 2 and 3 east)
+   * - extra rounds to clear overflow
+     - 24
+     - 2
+   * - usage of M7, all layers
+     - 1.27%, 14.98%
+     - 0.19%, 14.42%
+   * - setup WNS, TNS
+     - -1,073.8 ps, -349,081 ps
+     - -254.5 ps (``mc_ready`` into ``g_samples[1]``'s clock gate), -19,118 ps
+   * - hold repair after the tree
+     - 14,681 buffers
+     - 10,492 buffers, worst -97.0 ps left at a descriptor macro's data input
+
+The first row shows that the routed top's detours were already in its global route, where its
+timing was not read. The trial was not routed. Its tree left the partitions' ``core_clk`` pins
+at 307 to 395 ps at SS against 305.6 ps aimed at (the delay added in front of ``u_channel2``
+and ``u_channel3`` overshot by 72 and 89 ps), and that must be mended before the next full
+run.

@@ -17,6 +17,11 @@ synth = "$flow/results/asap7/giglio_pfc/base/1_2_yosys.v"
 odb = "$flow/results/asap7/giglio_pfc/base/$stage.odb"
 gds = "$flow/results/asap7/giglio_pfc/base/6_final.gds"
 
+# Each partition draws the power of its own sign-off run on the rated workload (41.83 mW at TT,
+# round 3), since its timing views carry none.
+[power]
+macro_mw.pfc_channel = 41.83
+
 # Modes
 [[mode]]
 name = "func"

@@ -46,6 +46,8 @@ export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
 # Thermal monitor keep-out: offset east of partition 1's west edge, offset above the partitions,
 # and side, in um
 export KEEPOUT = 70 8 20
+# End of each lane's stretch that holds its descriptor macro, lanes 0 to 3
+export DESCRIPTOR_MACRO_EDGES ?= west west east east
 export MACRO_PLACE_HALO = 1 1
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/pins.tcl
@@ -68,8 +70,8 @@ export SCAN_CHAINS = 8
 # tree built, because the port budgets count from the mean clock arrival.
 export CORE_CLOCK_INSERTION = 595
 export RX_CLOCK_INSERTION = 350
-export PARTITION_CORE_INSERTION = 305
-export PARTITION_RX_INSERTION = 295
+export PARTITION_CORE_INSERTION = 333
+export PARTITION_RX_INSERTION = 339
 export CLOCK_REPEATER = BUFx12_ASAP7_75t_L
 export CLOCK_REPEATER_DISTANCE = 90
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl

@@ -64,11 +64,21 @@ foreach name [macros_of pfc_channel] {
 }
 
 # Descriptor macros
-# Each stands at the west end of its lane's stretch of the strip, on the partition's north edge,
-# mirrored so that its pins face east into the lane slice.
+# Each stands at one end of its lane's stretch of the strip, on the partition's north edge, with
+# its pins facing into the lane slice. Over a macro only 10 um of the strip is left to M1 to M4,
+# so no macro may stand at the strip's centre, where the merge gathers all four lanes.
+set macro_edges $::env(DESCRIPTOR_MACRO_EDGES)
 foreach name [macros_of fakeram_256x64] {
   regexp {u_lane([0-3])} $name -> n
-  place_macro -macro_name $name -location [list [dict get $partition_x $n] $partition_top] -orientation MY -exact
+  set x [dict get $partition_x $n]
+  if {[lindex $macro_edges $n] eq "east"} {
+    # Its origin stays on the grid of both the M5 tracks and the placement sites (432 nm).
+    set macro_width [ord::dbu_to_microns [[[$block findInst $name] getMaster] getWidth]]
+    set east_x [expr {floor(($x + $partition_width - $macro_width) / 0.432) * 0.432}]
+    place_macro -macro_name $name -location [list $east_x $partition_top] -orientation R0 -exact
+  } else {
+    place_macro -macro_name $name -location [list $x $partition_top] -orientation MY -exact
+  }
 }
 
 # Keep-out for the thermal monitor

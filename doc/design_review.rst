@@ -91,16 +91,16 @@ First review
      - Port registers on balanced branches of their own within 25 ps of the mean.
      - clock script after the tree, sign-off ``clocks``, ``make pfc_channel-lane-skew``
      - partition: sign-off's port skew passes, but the 25 ps of the plan is missed at SS
-       (``core_clk`` port registers down to -37.6 ps, capture flops up to +27.0 ps); top not
-       measured
+       (``core_clk`` port registers down to -37.5 ps, capture flops up to +26.4 ps); top:
+       sign-off's port skew fails, 113.9 ps at SS on the first routed pass
    * - 10
      - The txc window is 6.8 ps late and 27 ps early after uncertainty, and OCV on matched
        paths fails it by about 7 ps.
      - serious
      - About 10 ps of designed txc lag, short unshared paths, the same cells on every lane.
      - lane skew report, sign-off ``slack``, ``make flat-timing``
-     - partition pins: +4.4/-26.5 ps at SS and +6.5/-11.4 ps at FF, inside the window; top
-       pins: -45 ps of setup in the flat estimate after the top's tree
+     - partition pins: +4.6/-26.5 ps at SS and +6.7/-11.6 ps at FF, inside the window; top
+       pins: -48.9 ps of setup at SS in flat timing of both final databases
    * - 11
      - The partition outline was sized from synthesized area and places at 61 to 70%.
      - serious
@@ -119,7 +119,7 @@ First review
      - minor
      - A capture block at least three rows deep on its own balanced sub-tree.
      - lane skew report
-     - passes, clock minus data spread 35.9 ps at SS and 17.8 ps at FF
+     - passes, clock minus data spread 39.9 ps at SS and 15.8 ps at FF
    * - 14
      - A poisoned slot stays in the recent list, so later blocks share the error.
      - minor
@@ -165,7 +165,9 @@ Second review
        sign-off does by default for a hardened block, and the top's straps are sized from
        that total.
      - sign-off ``ir`` at the top
-     - partition 0.41% of its 2.0%; top not run yet
+     - partition 0.41% of its 2.0%; top 1.55% (VDD) and 1.67% (VSS) of its 1.0% once the
+       partitions' 41.83 mW each are given, so the top's grid must be strengthened (the first
+       full run left the partitions' power out and read 0.87%)
    * - 18
      - The return-link hold budget assumes an exact 50% duty cycle of ``rx_clk``. At 53% the
        capture edge is 28 ps late and lanes padded to zero slack capture the next beat.
@@ -173,5 +175,5 @@ Second review
      - The duty cycle at the pin is specified as 47% to 53%, and the return lanes' input delays
        are widened by 28 ps on both sides, so hold padding covers the late edge.
      - sign-off ``slack`` with the widened input delays
-     - partition: every hold item passes in ``func`` at SS and FF; flat across the levels the
-       return lanes miss hold by up to 31.5 ps at SS (estimate after the top's tree)
+     - partition: every hold item passes in ``func`` at SS and FF; flat across both final
+       databases the return lanes miss hold by up to 29.8 ps at SS

@@ -28,8 +28,9 @@ one handed off, which it finds from the flow's GDS merge log.
      - final layout with the kit's cells, and at the top the partition's layout too
      - the flow's final stage
    * - ``LEVEL.lef``
-     - abstract: pins, and obstructions over every layer the level uses
-     - ``write_abstract_lef`` in the level's ``views.tcl``
+     - abstract: pins, and obstructions over every layer the level uses, cut open on each pin
+       layer around the edge pins so that a wire can reach them
+     - ``write_abstract_lef`` in the level's ``views.tcl``, then ``flow/open_pin_access.py``
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - timing view of the functional mode, one corner each
      - ``write_timing_model`` in the level's ``views.tcl``, mended by ``view_arcs.py``

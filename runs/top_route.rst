@@ -318,7 +318,14 @@ Placed cells 70,711 (47,595 logic cells, 15,507 registers), utilization 68.0%, 6
 wire, 756,757 vias. Static IR drop was 0.87% on VDD and 0.81% on VSS (limit 1.0%), but that
 run's notes say that the partitions drew only what their Liberty states, which is nothing, so
 the figure leaves out the four partitions' 42 mW each. The sign-off configuration now gives
-``power.macro_mw`` for the partition from its own run.
+``power.macro_mw`` for the partition from its own run (41.83 mW), and ``signoff run --only
+power,ir`` on the same top then read 210.6 mW in all and failed::
+
+  fail drop/VDD: 1.5531 % (at most 1), 10.9 mV at u_channel2 (472.512, 35.64)
+  fail drop/VSS: 1.671 % (at most 1), 11.7 mV at u_channel2 (472.32, 35.64)
+
+The top's straps over the partitions were sized without that current and must be
+strengthened.
 
 Open
 ----

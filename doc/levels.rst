@@ -286,4 +286,7 @@ routing), with its netlist and a SPEF estimated from placement:
 
 Because that top has no clock tree, the slack and insertion checks also fail on the good
 inputs, so only the SDC case's 200 ps shift shows that those two read what they are given. The
-cases have not been run again on the final results of both levels.
+cases were run again on the final databases of both levels (``make levels-bad-inputs`` on
+commit 2cc417a, 25 minutes), and every one failed with its expected message. On those inputs
+the SDC case read -1,274.2 ps, 200.0 ps worse than the good inputs' -1,074.2 ps, and the
+dropped-net case left 2,473 loaded nets without parasitics.

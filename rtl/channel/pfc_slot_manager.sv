@@ -37,7 +37,7 @@ module pfc_slot_manager (
   logic [63:0] sent;
   logic [63:0] landed;
   logic [63:0] poisoned;
-  logic [2:0]  age [64];
+  logic [63:0][2:0] age;
 
   logic [63:0] notice_pending;
   logic [63:0] notice_timeout;

@@ -371,5 +371,8 @@ stage reports at global route:
 The first row shows that the routed top's detours were already in its global route, where its
 timing was not read. The trial was not routed. Its tree left the partitions' ``core_clk`` pins
 at 307 to 395 ps at SS against 305.6 ps aimed at (the delay added in front of ``u_channel2``
-and ``u_channel3`` overshot by 72 and 89 ps), and that must be mended before the next full
-run.
+and ``u_channel3`` overshot by 72 and 89 ps: the step asked for 168.9 and 59.1 ps there,
+put in whole ``HB4xp67`` cells and tuned their masters before the last legalization), and that
+must be mended before the next full run. With the round-3 partition's 339 ps, the ``rx_clk``
+pins are aimed at 11 ps, below the 38.5 ps of the buffer and wire that each one needs, so the
+return clock's sinks come about 28 ps late (still inside 390 ps).

@@ -334,8 +334,13 @@ Open
   ``test_mode`` buffered, the clock balanced to the round-3 partition (333 ps and 339 ps at
   SS) and the partition's abstract open by 72 nm from the start. Timing at global route must
   be read before detailed routing starts.
-- ``mc_ready`` into the merge's sample clock gates (-156.7 ps at SS after the tree in the trial
-  below) needs a registered ready in the RTL.
+- ``mc_ready`` into the merge's sample clock gates: -156.7 ps at SS after the tree in the trial
+  below, -254.5 ps at its global route. On that path ``mc_ready`` reaches the pin 420 ps after
+  the flops' mean clock (733.7 ps), spends 457 ps in six ``BUFx12f`` and an AND on its way across
+  the strip to ``g_samples[1]``'s gate, and the gate's own clock comes about 250 ps before the
+  flops' mean, because it sits above its 160 flops' subtree. A registered ready needs a skid
+  stage of about 1,400 cells, over the top's limit, so the gate's clock and the ready's
+  distribution are to be shortened first.
 - The slot timeout register must stay one copy per lane.
 - Shift mode: ``scan_in`` reaches the falling-edge capture flop at the head of each partition's
   chain 0 with half a scan period.

@@ -337,8 +337,8 @@ Open
 - ``mc_ready`` into the merge's sample clock gates: -156.7 ps at SS after the tree in the trial
   below, -254.5 ps at its global route. On that path ``mc_ready`` reaches the pin 420 ps after
   the flops' mean clock (733.7 ps), spends 457 ps in six ``BUFx12f`` and an AND on its way across
-  the strip to ``g_samples[1]``'s gate, and the gate's own clock comes about 250 ps before the
-  flops' mean, because it sits above its 160 flops' subtree. A registered ready needs a skid
+  the strip to ``g_samples[1]``'s gate, and the gate's own clock comes 219 ps before the flops'
+  mean (515 ps), because it sits above its 160 flops' subtree, and asks 53 ps of setup. A registered ready needs a skid
   stage of about 1,400 cells, over the top's limit, so the gate's clock and the ready's
   distribution are to be shortened first.
 - The slot timeout register must stay one copy per lane.

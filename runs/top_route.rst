@@ -378,6 +378,11 @@ timing was not read. The trial was not routed. Its tree left the partitions' ``c
 at 307 to 395 ps at SS against 305.6 ps aimed at (the delay added in front of ``u_channel2``
 and ``u_channel3`` overshot by 72 and 89 ps: the step asked for 168.9 and 59.1 ps there,
 put in whole ``HB4xp67`` cells and tuned their masters before the last legalization), and that
-must be mended before the next full run. With the round-3 partition's 339 ps, the ``rx_clk``
+must be mended before the next full run. A probe on the trial's tree found that a master swap
+drops the estimated parasitics of the swapped cell's nets, so the tuning step's measure reads 80
+to 100 ps low (``u_channel2``'s pin: 318.4 ps after a swap, 420.6 ps once estimated again).
+A second trial of the tree, with the tuning corrected for that share, still left
+``u_channel2`` and ``u_channel3`` at 375.0 and 372.9 ps against 309.4 ps, so the correction
+was not kept and the cause is still open. With the round-3 partition's 339 ps, the ``rx_clk``
 pins are aimed at 11 ps, below the 38.5 ps of the buffer and wire that each one needs, so the
 return clock's sinks come about 28 ps late (still inside 390 ps).

@@ -28,6 +28,7 @@
     "rtl/top/pfc_gated_register.sv",
     "rtl/top/pfc_group_fifo.sv",
     "rtl/top/pfc_lane_head.sv",
+    "rtl/top/pfc_lane_register.sv",
     "rtl/top/pfc_lane_slice.sv",
     "rtl/top/pfc_mapper.sv",
     "rtl/top/pfc_merge.sv",

@@ -110,8 +110,18 @@ module pfc_lane_slice #(
     read_notice_slot <= read_slot;
     poison_notice_slot <= poison_slot;
     poison_notice_withhold <= poison_withhold;
-    channel_timeout_cycles <= timeout_cycles;
   end
+
+  // Each lane keeps its own copy of the timeout beside its partition. The flow keeps
+  // pfc_lane_register whole, because synthesis otherwise merges the four lanes' copies into one
+  // register that is 375 ps from the far partitions.
+  pfc_lane_register #(
+    .WIDTH(16)
+  ) u_timeout_copy (
+    .clk  (clk),
+    .data (timeout_cycles),
+    .value(channel_timeout_cycles)
+  );
 
   assign lane_link_reset = link_reset_notice;
 

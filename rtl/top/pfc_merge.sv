@@ -107,23 +107,35 @@ module pfc_merge (
 
   // Samples hold while their lane is idle, so only a lane that sends clocks its bank. The bank
   // stores the complement, because the mapped flops (DFFHQNx1) have only an inverted output and
-  // the port would otherwise need 640 inverters.
+  // the port would otherwise need 640 inverters. Each bank sits behind eight gates of 20 flops
+  // rather than one. A small gate is clocked near its flops' own arrival, where a gate of 160
+  // flops was clocked 219 ps ahead of them, and that time is what mc_ready needs to reach the
+  // gates from the north pins.
+  localparam int SAMPLE_GATES = 8;
+  localparam int GATE_BITS = 160 / SAMPLE_GATES;
+
   for (genvar n = 0; n < 4; n++) begin : g_samples
-    logic         lane_clock;
-    logic [159:0] samples_inverted;
+    logic sample_enable;
 
-    pfc_clock_gate u_samples_gate (
-      .clk        (clk),
-      .enable     (mc_ready & lane_send[n]),
-      .test_enable(scan_en),
-      .gated_clk  (lane_clock)
-    );
+    assign sample_enable = mc_ready & lane_send[n];
 
-    always_ff @(posedge lane_clock) begin
-      samples_inverted <= ~front_data[n];
+    for (genvar g = 0; g < SAMPLE_GATES; g++) begin : g_gate
+      logic                 gate_clock;
+      logic [GATE_BITS-1:0] samples_inverted;
+
+      pfc_clock_gate u_samples_gate (
+        .clk        (clk),
+        .enable     (sample_enable),
+        .test_enable(scan_en),
+        .gated_clk  (gate_clock)
+      );
+
+      always_ff @(posedge gate_clock) begin
+        samples_inverted <= ~front_data[n][GATE_BITS * g +: GATE_BITS];
+      end
+
+      assign mc_samples[160 * n + GATE_BITS * g +: GATE_BITS] = ~samples_inverted;
     end
-
-    assign mc_samples[160 * n +: 160] = ~samples_inverted;
   end
 
   assign mc_valid = valid_register & {4{rst_n}};

@@ -258,7 +258,8 @@ if {$design eq "pfc_channel"} {
     }
   }
 
-  # Descriptor macros at the west end of each lane's stretch, mirrored so that pins face east
+  # Descriptor macros at the end of each lane's stretch that DESCRIPTOR_MACRO_EDGES names, with
+  # their pins facing into the stretch (MY at the west end, R0 at the east end)
   if {[llength $descriptor_macros] != 4} { fail "[llength $descriptor_macros] descriptor macros, the plan has 4" }
   foreach inst $descriptor_macros {
     if {![regexp {u_lane([0-3])} [$inst getName] -> lane]} {
@@ -267,8 +268,16 @@ if {$design eq "pfc_channel"} {
     }
     lassign [box [$inst getBBox]] x0 y0 x1 y1
     lassign [dict get $spans $lane] lane_x0 lane_x1 partition_y1
-    if {[$inst getOrient] ne "MY"} { fail "[$inst getName] is [$inst getOrient], its pins must face east (MY)" }
-    if {$x0 < $lane_x0 - 6.0 || $x0 > $lane_x0 + 6.0} { fail "[$inst getName] is not at the west end of lane $lane" }
+    set edge [lindex $::env(DESCRIPTOR_MACRO_EDGES) $lane]
+    if {$edge eq "east"} {
+      if {[$inst getOrient] ne "R0"} { fail "[$inst getName] is [$inst getOrient], its pins must face west (R0)" }
+      if {$x1 < $lane_x1 - 6.0 || $x1 > $lane_x1 + 6.0} { fail "[$inst getName] is not at the east end of lane $lane" }
+    } elseif {$edge eq "west"} {
+      if {[$inst getOrient] ne "MY"} { fail "[$inst getName] is [$inst getOrient], its pins must face east (MY)" }
+      if {$x0 < $lane_x0 - 6.0 || $x0 > $lane_x0 + 6.0} { fail "[$inst getName] is not at the west end of lane $lane" }
+    } else {
+      fail "DESCRIPTOR_MACRO_EDGES names '$edge' for lane $lane, not east or west"
+    }
     if {$y0 < $partition_y1} { fail "[$inst getName] is not in the strip" }
   }
 

@@ -2,10 +2,22 @@
 # A partition abstract written before the views opened its pins covers all of M5, its pins
 # included, and detailed routing then finds no way into any partition pin (DRT-0255 along every
 # partition edge). The abstract is passed through open_pin_access.py, which leaves an open
-# abstract as it is, and the partitions take the result.
+# abstract as it is, and the partitions take the result. An abstract that is open already stays
+# the partitions' only master, so the database holds one abstract, the one that is handed off.
 set access_lef $::env(OBJECTS_DIR)/pfc_channel_access.lef
 exec python3 [file dirname [file normalize [info script]]]/../open_pin_access.py \
   $::env(PARTITION_VIEWS)/pfc_channel.lef $access_lef >@ stdout 2>@ stderr
+
+proc file_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+if {[file_text $access_lef] eq [file_text $::env(PARTITION_VIEWS)/pfc_channel.lef]} {
+  puts "Partition pin access: $::env(PARTITION_VIEWS)/pfc_channel.lef is open already"
+  return
+}
 
 read_lef -library $access_lef
 set master [[[ord::get_db] findLib pfc_channel_access] findMaster pfc_channel]

@@ -154,3 +154,14 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 what = "unread_input"
 names = ["cu_data[40]", "cu_data[41]", "cu_data[42]", "cu_data[43]", "cu_data[58]", "cu_data[59]", "cu_data[60]", "cu_data[61]", "cu_data[76]", "cu_data[77]", "cu_data[78]", "cu_data[79]", "cu_data[94]", "cu_data[95]", "cu_data[96]", "cu_data[97]"]
 reason = "the four fractional bits of each motion vector, which the interpolation margin covers"
+
+# Outline at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 758.64
+max = 758.65
+
+[[goal]]
+figure = "die_height_um"
+min = 120.14
+max = 120.16

@@ -220,3 +220,14 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 what = "unread_input"
 names = ["fetch_tile[0]", "fetch_tile[1]"]
 reason = "the two low tile address bits equal the channel number and are not sent on the link"
+
+# Outline at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 185.32
+max = 185.33
+
+[[goal]]
+figure = "die_height_um"
+min = 62.63
+max = 62.65

@@ -107,40 +107,64 @@ proc insert_cell {loads master} {
   return $cell
 }
 
-# Delay cells are put in first, in the number that the shortfall asks for, and tuned by swapping
-# their masters once parasitics have been estimated again. A net that changes its pins loses its
-# wire parasitics until then, which made the first tries read up to 26 ps short.
-set ::ladder {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx4_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set ::inserted 0
-set ::tunings {}
-proc add_delay {loads shortfall target measure} {
-  if {[lindex $measure 0] eq "pin_latency"} {
-    puts [format "Delay for %s: %.1f ps short" [lindex $measure 1] $shortfall]
+proc remove_cell {cell} {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm Y] getNet]
+  foreach iterm [input_loads $output] {
+    $iterm disconnect
+    $iterm connect $input
   }
-  if {$shortfall < 15.0} return
-  set count [expr {int(ceil(($shortfall - 15.0) / 73.0))}]
-  set cells {}
-  for {set k 0} {$k < $count} {incr k} {
-    set cell [insert_cell $loads HB4xp67_ASAP7_75t_R]
-    lappend cells $cell
-    set loads [list [$cell findITerm A]]
-  }
-  lappend ::tunings [list $cells $target $measure]
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
 }
 
-proc tune_delays {} {
-  foreach tuning $::tunings {
-    lassign $tuning cells target measure
-    foreach cell $cells {
-      set best {}
-      foreach master $::ladder {
-        $cell swapMaster [[ord::get_db] findMaster $master]
-        lappend best [list [expr {abs($target - [uplevel #0 $measure])}] $master]
-      }
-      $cell swapMaster [[ord::get_db] findMaster [lindex [lsort -real -index 0 $best] 0 1]]
+# Delay cells go in by rounds, one in front of each branch that is still short. Every master of
+# the ladder is tried on all of a round's cells at once and timed only after parasitics are
+# estimated again, because a swap drops the wire parasitics of the cell's nets and a branch then
+# reads up to 100 ps early. Each branch keeps the slowest master that leaves it within 5 ps of its
+# target, and a cell that overshoots with every master is taken out again. A request is a list of
+# loads, a target in ps and the command that measures it.
+set ::ladder {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx4_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set ::inserted 0
+proc match_delays {requests} {
+  set active $requests
+  for {set round 0} {$round < 6 && [llength $active]} {incr round} {
+    set cells {}
+    foreach request $active {
+      lassign $request loads target measure
+      if {$target - [uplevel #0 $measure] <= 5.0} continue
+      lappend cells [list [insert_cell $loads [lindex $::ladder 0]] $target $measure {}]
     }
+    if {![llength $cells]} break
+    foreach master $::ladder {
+      foreach entry $cells {
+        [lindex $entry 0] swapMaster [[ord::get_db] findMaster $master]
+      }
+      estimate_parasitics -placement
+      set timed {}
+      foreach entry $cells {
+        lassign $entry cell target measure kept
+        set latency [uplevel #0 $measure]
+        if {$latency <= $target + 5.0 && ($kept eq {} || $latency > [lindex $kept 1])} {
+          set kept [list $master $latency]
+        }
+        lappend timed [list $cell $target $measure $kept]
+      }
+      set cells $timed
+    }
+    set active {}
+    foreach entry $cells {
+      lassign $entry cell target measure kept
+      if {$kept eq {}} {
+        remove_cell $cell
+        continue
+      }
+      $cell swapMaster [[ord::get_db] findMaster [lindex $kept 0]]
+      lappend active [list [list [$cell findITerm A]] $target $measure]
+    }
+    estimate_parasitics -placement
+    puts [format "Delay round %d: %d cells kept" [expr {$round + 1}] [llength $active]]
   }
-  set ::tunings {}
 }
 
 set core_root [root_net u_core_clock_mux]
@@ -171,7 +195,7 @@ foreach entry $::macro_clocks {
 
 # Gated branches
 # The tree builder balances the clock gates' branches against the free registers only roughly.
-# Each branch more than 10 ps early gets delay cells in front of its gate. A late one hangs from
+# Each early branch gets delay cells in front of its gate until it is within 5 ps. A late one hangs from
 # the earlier net of the tree that best makes up the difference.
 set gated {}
 set branches {}
@@ -187,6 +211,9 @@ set free [lmap name $core_flops { expr {[dict exists $gated $name] ? [continue] 
 set free_mean [mean_latency $free]
 puts [format "Core clock: %d free flops at %.1f ps, %d gated branches" [llength $free] $free_mean [llength $branches]]
 
+# A late branch is moved up the buffer chain that feeds it. All late branches move together, and
+# each goes back unless it came closer to the free flops once parasitics are estimated again,
+# since its new driver can stand far from the gate.
 proc lift_branch {iterm late} {
   set net [$iterm getNet]
   set here [get_property [get_pins [[driver_of $net] getName]/Y] arrival_max_rise]
@@ -203,30 +230,52 @@ proc lift_branch {iterm late} {
   if {[lindex $best 1] eq $old} return
   $iterm disconnect
   $iterm connect [lindex $best 1]
-  while {[llength [$old getITerms]] == 1} {
-    set driver [driver_of $old]
+  return $old
+}
+
+proc remove_idle_buffers {name} {
+  set net [[ord::get_db_block] findNet $name]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
     set up [[$driver findITerm A] getNet]
     odb::dbInst_destroy $driver
-    odb::dbNet_destroy $old
-    set old $up
+    odb::dbNet_destroy $net
+    set net $up
   }
 }
 
 set offsets {}
+set lifted {}
 foreach branch $branches {
   lassign $branch iterm flops
   set offset [expr {[mean_latency $flops] - $free_mean}]
   dict set offsets [[$iterm getInst] getName] $offset
-  if {$offset > 10.0} { lift_branch $iterm $offset }
+  if {$offset > 10.0} {
+    set old [lift_branch $iterm $offset]
+    if {$old ne ""} { lappend lifted [list $iterm $old $flops $offset] }
+  }
 }
 estimate_parasitics -placement
-foreach branch $branches {
+set idle {}
+foreach entry $lifted {
+  lassign $entry iterm old flops offset
+  if {abs([mean_latency $flops] - $free_mean) >= abs($offset)} {
+    $iterm disconnect
+    $iterm connect $old
+  } else {
+    lappend idle [$old getName]
+  }
+}
+foreach name [lsort -unique $idle] {
+  remove_idle_buffers $name
+}
+puts "Late branches: [llength $lifted] moved up, [llength $idle] kept there"
+estimate_parasitics -placement
+match_delays [lmap branch $branches {
   lassign $branch iterm flops
-  set offset [expr {[mean_latency $flops] - $free_mean}]
-  add_delay [list $iterm] [expr {-$offset}] $free_mean [list mean_latency $flops]
-}
-estimate_parasitics -placement
-tune_delays
+  list [list $iterm] $free_mean [list mean_latency $flops]
+}]
 foreach branch $branches {
   lassign $branch iterm flops
   set name [[$iterm getInst] getName]
@@ -239,7 +288,8 @@ foreach branch $branches {
 set core_target $::env(CORE_CLOCK_INSERTION)
 set reference [lindex $free 0]/CLK
 set offset [expr {[mean_clock_arrival core_clk slow] - [pin_latency $reference core_clk]}]
-add_delay [input_loads $core_root] [expr {$core_target - [mean_clock_arrival core_clk slow]}] [expr {$core_target - $offset}] [list pin_latency $reference core_clk]
+puts [format "Core clock mean %.1f ps against %.1f" [mean_clock_arrival core_clk slow] $core_target]
+match_delays [list [list [input_loads $core_root] [expr {$core_target - $offset}] [list pin_latency $reference core_clk]]]
 
 # Partition core clock branches
 # One buffer below the core_clk port feeds a chain of large buffers to each partition's core_clk
@@ -306,18 +356,19 @@ foreach entry $::macro_clocks {
 
 # Delay cells of the branches to the partitions
 # The new buffers are legalized first, because their place moved the partitions' pins by up to
-# 70 ps, and every cell is placed again after its master is tuned.
+# 70 ps, and the delay cells go in ahead of each branch's last buffer.
+detailed_placement
+estimate_parasitics -placement
+match_delays [lmap chain $chains {
+  lassign $chain pin clock buffer target
+  list [list [$buffer findITerm A]] $target [list pin_latency $pin $clock]
+}]
 detailed_placement
 estimate_parasitics -placement
 foreach chain $chains {
   lassign $chain pin clock buffer target
-  add_delay [list [$buffer findITerm A]] [expr {$target - [pin_latency $pin $clock]}] $target [list pin_latency $pin $clock]
+  puts [format "Delay for %s: %.1f ps against %.1f" $pin [pin_latency $pin $clock] $target]
 }
-detailed_placement
-estimate_parasitics -placement
-tune_delays
-detailed_placement
-estimate_parasitics -placement
 
 # Figures at both corners
 proc spread {pins clock corner} {

@@ -1,0 +1,100 @@
+Top level, second pass
+======================
+
+This pass rebuilt ``giglio_pfc`` from synthesis with the descriptor macros of lanes 2 and 3 at
+the east ends of their stretches, the round-3 partition (its GDS and timing views, with the
+abstract open by 72 nm at every edge pin, in ``build/flow/partition_views_s5``) and the changes
+below. Figures are at SS with 5% OCV and the setup uncertainty unless a corner is named.
+
+RTL and grid
+------------
+
+The merge's sample banks had one clock gate of 160 flops per lane. Each lane now has eight gates
+of 20 flops (commit f30bc49), and each lane keeps its own copy of the slot timeout register in
+``pfc_lane_register``, which the flow keeps whole, where synthesis had merged the four copies
+into one register in lane 3. The bench, coverage (100% of lines and branches) and mutants (30
+of 30, 20 of 20) pass at the top with the change.
+
+The partitions draw about 170 mW through the top's grid. A trial on the placed top (PSM, the
+M7 straps as sources, only the four partitions' 41.83 mW each) gave these drops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - M6 0.288 um and M7 0.544 um, 5.4 and 10.8 um pitch (first pass)
+     - 1.55%
+     - \-
+   * - M6 and M7 both at twice the density everywhere
+     - 0.94%
+     - 0.92%
+   * - M7 at 5.4 um, and M6 0.544 um at 2.7 um over the partitions only (commit c56d061)
+     - 0.54%
+     - 0.85%
+
+The last grid leaves the strip's M6 tracks as they were. Global routing used 0.31% of M7 and
+15.4% of all layers, and needed 17 extra rounds to clear its overflow (2 in the first pass's
+floorplan trial, whose grid was the old one).
+
+Clock tree
+----------
+
+The delay cells of the tree's balance step were put in whole and tuned by swapping masters,
+and a swap drops the wire parasitics of the swapped cell's nets, so the tuning read up to
+100 ps early and overshot. The step now puts cells in by rounds and times every master only
+after parasitics are estimated again (commit 7cb692e). On this placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree, placement parasitics
+     - old balance step
+     - new balance step
+   * - partitions' ``core_clk`` pins, target 287 to 289 ps
+     - 285.3 to 298.6 ps (first tree of this pass)
+     - 285.3 to 298.6 ps
+   * - top's own flops, min to max, mean
+     - 593.8 to 783.6 ps, 645.1 ps
+     - 588.5 to 729.0 ps, 625.0 ps
+   * - gated branches against the free flops
+     - -52.4 to +46.1 ps
+     - -29.5 to +46.1 ps
+
+The partitions' pins in the first tree already came from the one-cell-at-a-time match that
+preceded the batched one. Three runs were made from the same placement: the first tree
+(``base``), the batched balance (``s5b``), and a trial that also flattened small gates. The
+``rx_clk`` pins stay at 38.5 ps, the delay of their buffer, against an aim of 11 ps.
+
+Global route
+------------
+
+Timing at global route, read before detailed routing (``s5b``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - first pass
+     - this pass
+   * - setup WNS, TNS
+     - -1,073.8 ps, -349,081 ps
+     - -136.6 ps, -13,285 ps
+   * - worst setup paths
+     - detours round the lane 2 macro
+     - ``u_mapper.row_tile`` (clock skew 122 ps), ``mc_ready`` into the sample gates (-109.8 ps)
+   * - worst hold, FF
+     - \-
+     - -207.0 ps at lane 3's descriptor macro ``wd_in``
+
+The split of the sample gates did not gain what it was meant to. The tree builder gives each
+gate of 20 flops a two-level buffer tree of its own, so the gate is still clocked 266 ps before
+the flops' mean (437.0 ps against 703.0 ps) while ``mc_ready`` itself takes only 233 ps from the
+pin to the gate. Taking those buffers out, with a larger gate driving its flops directly, is the
+fix. Two trials of it on this placement (``s5d``, ``s5e``) flattened only 8 of the gates, for a
+cause not yet found, and left the tree's figures as they were, so it was not kept. The ``wd_in`` hold miss comes from lane
+3's macro clock, which joins a leaf whose wire is long at FF (551.0 ps against the data flops'
+332.2 ps). The incremental repair of the flow at global route was tried on a copy (``s5d``): it
+placed 6,263 hold buffers in 60 minutes without moving the ``wd_in`` miss (-185.8 ps), and was
+stopped. Detailed routing was started from ``s5b`` as it stood.

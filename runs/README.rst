@@ -249,6 +249,16 @@ the stage did not produce that figure.
      - 1,102 router violations
      - 68.0%
      - ``top_route.rst``
+   * - ``giglio_pfc``
+     - second pass, macros of lanes 2 and 3 east, 7cb692e
+     - global route
+     - -136.6
+     - -13,285
+     - -207.0 FF
+     - 0
+     - \-
+     - 66.0%
+     - ``top_second_pass.rst``
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each level, written by
 ``signoff run --record``, which the ``record`` check compares later runs with.

@@ -430,3 +430,158 @@ Still open after the third round
 - The write clock pins of slot macros 2 and 3 share one leaf and see 296 and 352 ps at SS (270 and
   353 ps on the base database). Sign-off's electrical check reports no pin over its limit, so it
   does not judge these macro pins. They were not looked at further.
+
+Layout from a fresh synthesis
+-----------------------------
+
+The slot manager now declares its ``age`` array packed, so the partition was synthesized again
+and laid out from the start with the committed scripts (``FLOW_CORES=4``). Synthesis gives
+26,104 cells and 3,415 um2 in the partition's own logic, and the floorplan check passed at
+placement (46.3%, eight chains of 609 to 610 flops). Sign-off's register pairing passes on it.
+Round 3's ECO database was copied to the ``eco_round3``
+variant and the older base to ``base_round3`` before the run.
+
+The first global route had no overflow but missed setup by 54.5 ps at SS (TNS -1,971 ps, 176
+endpoints after the flow's repair). Every failing path started at one of the queue's
+``insert_below_match`` flops, and two of them drove nets that global routing had taken round slot
+bank 2, because M2 and M4 can't cross a bank and the flop and its load stood on either side::
+
+  Detour: _03317_ routed 95.8 um over a 16.0 um box, u_request_path.u_queue.insert_below_match[16]$_DFF_P_/QN slack -54.5 ps
+  Detour: _03313_ routed 71.2 um over a 16.3 um box, u_request_path.u_queue.insert_below_match[20]$_DFF_P_/QN slack -11.0 ps
+
+The ``SDFHx1`` drove the first one at 272 ps of slew and 198 ps of delay, and repair never
+resizes scan flops. ``flow/pfc_channel/global_route_detours.tcl`` (``POST_GLOBAL_ROUTE_TCL``)
+now puts a ``BUFx6f`` beside the driver of every net on a path within the setup margin whose
+route is over three times its pins' box, and routes those nets again. That left -1.1 ps of
+setup and -2.2 ps of hold at SS. A ``repair_timing`` after the buffers stopped with EST-0104 in
+both tries, so the hook only buffers. Note that ``5_1_grt.odb`` was written by the hook in a
+session of its own on the flow's global route, the same commands as the committed hook, and
+the make target was not rerun with the final hook. The flow's ``5_global_route.rpt`` shows
+the state before the buffers.
+
+Detailed routing took 2 h 07 min on 4 threads, twice the previous route. It had 13,412
+violations after the first pass and 3 or 4 from the seventh iteration on, where each
+stubborn-tile pass took 6 to 13 minutes. It ran all 64 iterations and left two::
+
+  violation type: Short
+        srcs: net:_04671_ net:VSS
+        bbox = (73.7650, 31.2960) - (73.9220, 31.3200) on Layer M4
+
+Both are the same via of ``_04671_`` against bank 1's M4 supply at its east edge, and LVS sees
+one short there. The route ended at 12:10, too late for the ECO's own route of an hour or more
+before the 13:45 landing, so the ECO was not run and the ``eco`` variant still holds round 3.
+
+``flow/pfc_channel/eco.tcl`` now finds every cell from the database. The four LVT swaps take the
+RVT cells on every path within 15 ps into a buffered enable, the scan tap buffers take every
+lane tap over 160 ps, the address leaves cover every entry, and the link reset flag and holding
+synchronizer are found by their register names. The signal nets named in the base route's DRC
+report are routed again with the changed nets. The smaller scan taps on six fixed lanes were
+dropped. They gained 0.2 ps against lanes that now miss by 2.6 to 4.0 ps, and the session
+can't rank the lanes, since the tree stage's SDC leaves them out. The edits were run on the new
+routed database with detailed routing stubbed out. They made 37 new, resized or moved cells
+and 65 nets to route, and the session's setup went from -24.3 to -0.5 ps (hold +1.6 ps). The
+edits were 12 leaf drivers, two tap buffers, one second address leaf, 31 sizing steps on 17
+buffers (most of them the head select), four LVT swaps and three enable buffers. No data net needed a second driver.
+
+Sign-off of the new base routing (``signoff run signoff/pfc_channel.toml -j 3 -D variant=base
+--out build/signoff/pfc_channel_base``, without ``--record``) and ``make pfc_channel-lane-skew
+PFC_CHANNEL_VARIANT=base``, against round 3's final sign-off. Times in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - third ECO
+     - new base routing
+   * - setup, func SS
+     - 0
+     - +3.4
+     - -24.3 (18 endpoints, ``head[0]`` through the head select buffers)
+   * - output setup of the lanes, SS, TT and FF
+     - 0
+     - +2.2, met, +0.09
+     - -2.6, -2.7, -4.0 (``tx_lane[22]``)
+   * - hold, func SS and FF
+     - 0
+     - +21.2, +3.3
+     - +2.2, +1.6
+   * - hold, shift SS
+     - 0
+     - +10.5
+     - +26.4
+   * - register clock pin slew at TT
+     - 60
+     - 50.6
+     - 103.1 (34 pins, ``g_entry[23]`` address registers)
+   * - lanes minus ``txc`` at SS, late and early
+     - 6.8, -27
+     - 4.6, -26.5
+     - 9.4, -24.8
+   * - the same at FF
+     - 6.8, -27
+     - 6.7, -11.6
+     - 10.8, -10.0
+   * - return clock minus data spread at SS
+     - 40
+     - 39.9
+     - 39.5
+   * - ``core_clk`` registers at SS, min, mean, max
+     - 545 to 645 with the top
+     - 263, 333, 434
+     - 276, 344, 437
+   * - registers not paired with the RTL
+     - 0
+     - 9
+     - 0
+   * - routing violations, LVS shorts
+     - 0
+     - 0, 0
+     - 2, 1
+   * - static IR drop
+     - 2.0%
+     - 0.41%
+     - 0.66%
+   * - design area
+     -
+     - 5,533 um2
+     - 5,631 um2 (51%)
+
+The sign-off run ended with these lines::
+
+  FAIL  routing      4 of 6 items passed, 413 s
+  FAIL  lvs          6 of 7 items passed, 75 s
+  FAIL  slack        38 of 42 items passed, 340 s
+  FAIL  clocks       11 of 13 items passed, 851 s
+  OPEN  electrical   12 of 13 items passed, 340 s
+  FAIL  rtl          7 of 8 items passed, 895 s
+          fail pending/registers: nothing fails under the pending row pfc_channel:rtl:registers: remove the row
+  SIGNOFF FAIL pfc_channel (not signed off): 22 passed; failed: rtl, routing, lvs, slack, clocks, record; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Equivalence, crossings, gate-level bench, mutants, DRC, power and IR passed. ``record`` failed
+because the run was compared with round 3's row in ``runs/signoff.csv`` (cell area 4,446.7
+against 4,348.3 um2), and no row was written for this database.
+
+Still open after the fresh layout
+---------------------------------
+
+- The ECO has not been run on the new base database, so nothing was signed off and no views
+  were written from it. The ``eco`` variant, which the top and ``signoff/pfc_channel.toml``
+  read, is still round 3's. Note that the sign-off configuration reads the synthesized netlist
+  from ``base``, so a run on the ``eco`` variant now compares the new synthesis with round 3's
+  layout.
+- The request lanes now miss on both sides of the spread. Their late and early sides are 34.2
+  ps apart at SS against a 33.8 ps window (31.1 ps in round 3), so no shift of ``txc`` or tap
+  size can mend them. Their placement and wiring have not been looked at yet.
+- The two M4 violations at bank 1 need the ECO's reroute of ``_04671_``.
+- The capture flops sit 36 to 41 ps after the return clock's mean at SS, against the plan's
+  25 ps (sign-off's port skew passes).
+- ``port_buffers`` stays open for the reason given above.
+
+The new base routing fails sign-off, so round 3 stays the partition's final layout, and the one
+that the top reads. Its results were moved to the flow variant ``base_s5`` after these runs and
+round 3's own base results put back in ``base``, so that the sign-off configuration, which reads
+the synthesized netlist from ``base`` and the layout from ``eco``, again sees one netlist. The
+``rtl`` row stays in ``signoff/pending`` until a new layout is signed off. Still to do on the
+new layout: the ECO's route, views and a full sign-off, the lane spread of 34.2 ps at SS
+against a 33.8 ps window, the 34 clock pins over the slew limit, and the M4 short at bank 1.

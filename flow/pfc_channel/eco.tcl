@@ -78,70 +78,50 @@ foreach leaf $leaves {
   $leaf swapMaster $leaf_master
 }
 
-# Request lanes
-# The late side of lanes 1, 3, 20, 24, 41 and 46 came within 0.5 ps of the window at FF (two of
-# them 0.03 ps past it), while their early side at SS had 3.7 ps or more to spare. A smaller scan
-# tap on each of their launch flops takes 0.2 ps of load off the flop's output.
-set tap_master [$db findMaster HB1xp67_ASAP7_75t_R]
-foreach lane {1 3 20 24 41 46} {
-  set gate [driver_of [[$block findBTerm "tx_lane\[$lane\]"] getNet]]
-  set inverter [driver_of [[$gate findITerm A] getNet]]
-  set output [[$inverter findITerm A] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $inverter} {
-      [$iterm getInst] setDoNotTouch 0
-      [$iterm getInst] swapMaster $tap_master
-      [$iterm getInst] setDoNotTouch 1
-    }
-  }
-}
-
 # Scan taps with long nets
-# The taps of lanes 41 and 46 drive their chain's next register from across the partition, at
-# up to 442 ps of slew at SS. A BUFx4 behind every tap that slews over half the limit carries
-# that wire, and the launch flop still sees only the tap's input.
+# A lane's scan tap can drive its chain's next register from across the partition (442 ps of slew
+# at SS on two taps once). A BUFx4 behind every tap that slews over half the limit carries that
+# wire, and the launch flop still sees only the tap's input.
 set tap_buffer [$db findMaster BUFx4_ASAP7_75t_R]
-foreach lane {1 3 20 24 41 46} {
-  set tap_pin [get_pins "u_request_path.u_request_link/launch_lane\[$lane\]\$_SDFF_PP0__scan_tap/Y"]
+set index 0
+foreach tap_pin [get_pins -of_objects [get_cells u_request_path.u_request_link/*_scan_tap] -filter "direction == output"] {
   if {[get_property $tap_pin slew_max] <= 160.0} continue
   set tap [sta::sta_to_db_inst [get_cells -of_objects $tap_pin]]
   set loads {}
   foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal]} { lappend loads $iterm }
   }
-  puts "Scan tap of lane $lane: [get_property $tap_pin slew_max] ps, BUFx4 behind it"
-  drive_loads scan_tap_buffer_$lane $tap_buffer $loads $tap
+  puts "Scan tap [$tap getName]: [get_property $tap_pin slew_max] ps, BUFx4 behind it"
+  drive_loads scan_tap_buffer_[incr index] $tap_buffer $loads $tap
 }
 
 # Shift hold on the link reset synchronizer
 # clock_balance.tcl hangs the link reset flag 40 ps ahead of its leaf, so in shift mode it
 # reaches the holding synchronizer's first stage 4 ps too early at SS. A hold buffer on that
 # input costs nothing in function mode, where the path is a bounded crossing.
-set sync_input [sta::sta_to_db_pin [get_pins {u_return_link.u_link_control.u_holding_sync/first_stage$_SDFF_PN0_/D}]]
+set sync_input [sta::sta_to_db_pin [get_pins -of_objects [get_cells u_return_link.u_link_control.u_holding_sync/first_stage*] -filter "name == D"]]
 drive_loads holding_sync_delay [$db findMaster HB1xp67_ASAP7_75t_R] [list $sync_input]
 
 # Address branch leaves
-# The leaves of entries 15 and 21 sit about 20 um from their registers (each next to the other
-# entry's), so 15 clock pins see 62 to 74 ps at TT behind a BUFx16f. Every register more than
-# 15 um from its leaf and over 60 ps at SS gets a second driver next to it.
+# An address branch's leaf can sit some 20 um from its registers, next to another entry's, so
+# their clock pins saw 62 to 74 ps at TT behind a BUFx16f. Every address register more than 15 um
+# from its leaf and over 60 ps at SS gets a second driver next to it.
 set second_leaf [$db findMaster BUFx8_ASAP7_75t_L]
-foreach entry {15 21} {
-  set far {}
-  foreach pin [get_pins -of_objects [get_cells "u_request_path.u_queue.g_entry\[$entry\].*"] -filter "is_register_clock == 1"] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {![string match *address_clk [[$iterm getNet] getName]] || [get_property $pin slew_max] <= 60.0} continue
-    set driver [driver_of [$iterm getNet]]
-    if {$driver eq "NULL" || ![regexp {^BUFx} [[$driver getMaster] getName]]} continue
-    set box [[$iterm getInst] getBBox]
-    set leaf_box [$driver getBBox]
-    set distance [expr {abs([$box xMin] - [$leaf_box xMin]) + abs([$box yMin] - [$leaf_box yMin])}]
-    if {$distance > 15000} { dict lappend far $driver $iterm }
-  }
-  set index 0
-  dict for {driver loads} $far {
-    puts "Clock leaf [$driver getName]: second driver for [llength $loads] registers"
-    drive_loads address_leaf_${entry}_[incr index] $second_leaf $loads
-  }
+set far {}
+foreach pin [get_pins -of_objects [get_cells u_request_path.u_queue.g_entry*] -filter "is_register_clock == 1"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![string match *address_clk [[$iterm getNet] getName]] || [get_property $pin slew_max] <= 60.0} continue
+  set driver [driver_of [$iterm getNet]]
+  if {$driver eq "NULL" || ![regexp {^BUFx} [[$driver getMaster] getName]]} continue
+  set box [[$iterm getInst] getBBox]
+  set leaf_box [$driver getBBox]
+  set distance [expr {abs([$box xMin] - [$leaf_box xMin]) + abs([$box yMin] - [$leaf_box yMin])}]
+  if {$distance > 15000} { dict lappend far $driver $iterm }
+}
+set index 0
+dict for {driver loads} $far {
+  puts "Clock leaf [$driver getName]: second driver for [llength $loads] registers"
+  drive_loads address_leaf_[incr index] $second_leaf $loads
 }
 
 # Setup
@@ -175,17 +155,21 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_
 # The enables of the queue's address gates end at a NOR2x2, which has no larger size, and
 # missed by 1.6 ps at SS. Every RVT cell on those paths takes its LVT twin of the same
 # footprint, so neither placement nor wiring changes.
-foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 10.0 -to [get_pins -hierarchical *u_address_gate/u_icg/ENA]] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} continue
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[$inst isDoNotTouch] || ![regexp {^(.+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> cell]} continue
-    if {[regexp {^(SDF|DFF|ICG)} $cell]} continue
-    puts "Gate enable: [$inst getName] $cell to LVT"
-    $inst swapMaster [$db findMaster ${cell}_ASAP7_75t_L]
+proc lvt_twins {paths label} {
+  set db [ord::get_db]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[$inst isDoNotTouch] || ![regexp {^(.+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> cell]} continue
+      if {[regexp {^(SDF|DFF|ICG)} $cell]} continue
+      puts "$label: [$inst getName] $cell to LVT"
+      $inst swapMaster [$db findMaster ${cell}_ASAP7_75t_L]
+    }
   }
 }
+lvt_twins [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 10.0 -to [get_pins -hierarchical *u_address_gate/u_icg/ENA]] "Gate enable"
 
 # Enable buffers
 # The last gate on the worst enable paths (NOR2x2 or AOI21x1) drives 30 to 40 um of wire to the
@@ -193,6 +177,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_p
 # edge). Every enable with less than 15 ps of slack and over 80 ps of slew gets a BUFx4 beside
 # its driver, which then sees only the buffer.
 set enable_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set buffered {}
 set index 0
 foreach pin [get_pins -hierarchical *u_address_gate/u_icg/ENA] {
   if {[get_property $pin slack_max] >= 15.0 || [get_property $pin slew_max] <= 80.0} continue
@@ -200,23 +185,22 @@ foreach pin [get_pins -hierarchical *u_address_gate/u_icg/ENA] {
   set driver [driver_of [$iterm getNet]]
   puts "Enable buffer, [get_full_name $pin]: [get_property $pin slack_max] ps, [get_property $pin slew_max] ps slew, BUFx4 beside [$driver getName]"
   drive_loads enable_buffer_[incr index] $enable_buffer [list $iterm] $driver
+  lappend buffered $pin
 }
 
 # Enable buffer paths
 # Once routed, gate, buffer and wire took 61 to 77 ps at SS where the gate alone had taken 47 ps,
-# and the ICG's setup fell by only 6 to 11 ps. So the RVT cells left on the worst paths into the
-# two buffered enables take their LVT twins, which needs no new wiring.
-foreach name {_30336_ _35011_ _35017_ _35018_} {
-  set inst [$block findInst $name]
-  if {![regexp {^(.+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> cell]} continue
-  puts "Enable buffer path: $name $cell to LVT"
-  $inst swapMaster [$db findMaster ${cell}_ASAP7_75t_L]
+# and the ICG's setup fell by only 6 to 11 ps. This session can't see the new wire, so the RVT
+# cells left on every path within 15 ps into a buffered enable take their LVT twins, which needs
+# no new wiring.
+if {[llength $buffered] > 0} {
+  lvt_twins [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 5 -slack_max 15.0 -to $buffered] "Enable buffer path"
 }
 
 # Data slew
-# The queue's insert slot select (place4391) fans out to 18 loads across 40 um. Its wire sets
-# the slew, since a BUFx12f in its place still left nine loads at 339 ps. So every data net with
-# a load over 300 ps at SS gets a second driver at the centre of its loads over 250 ps.
+# A buffer that fans out across 40 um has its slew set by the wire. A BUFx12f in place of the
+# queue's insert slot select buffer still left nine loads at 339 ps. So every data net with a
+# load over 300 ps at SS gets a second driver at the centre of its loads over 250 ps.
 set slew_buffer [$db findMaster BUFx6f_ASAP7_75t_R]
 set index 0
 foreach cell [get_cells -filter "ref_name =~ BUFx*"] {
@@ -242,7 +226,7 @@ foreach cell [get_cells -filter "ref_name =~ BUFx*"] {
 # clocks the flag alone. The flag keeps its lead that way (it came 20 ps earlier at SS). A buffer
 # at the flag itself would add about 15 ps, and the enable paths that start at the flag had 1 ps
 # to spare at SS on the routed database.
-set flag_pin [sta::sta_to_db_pin [get_pins {u_return_link.u_link_control.link_in_reset$_SDFFE_PP1P_/CLK}]]
+set flag_pin [sta::sta_to_db_pin [get_pins -of_objects [get_cells u_return_link.u_link_control.link_in_reset*] -filter "is_register_clock == 1"]]
 set flag_driver [driver_of [$flag_pin getNet]]
 set flag_buffer [drive_loads link_reset_clock [$db findMaster BUFx4_ASAP7_75t_L] [list $flag_pin] $flag_driver]
 [$flag_buffer findITerm A] disconnect
@@ -294,6 +278,17 @@ foreach inst $changed {
     dict set rerouted $net 1
   }
 }
+
+# The base route can end with a few violations beside the slot banks' M4 pins (two shorts at
+# bank 1 in one run). The signal nets named in its report are routed again with the rest.
+set drc_report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $drc_report]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted $net]} continue
+  puts "ECO: [$net getName] has a violation in the base route"
+  dict set rerouted $net 1
+}
+close $drc_report
 dict for {net unused} $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -98,3 +98,15 @@ cause not yet found, and left the tree's figures as they were, so it was not kep
 332.2 ps). The incremental repair of the flow at global route was tried on a copy (``s5d``): it
 placed 6,263 hold buffers in 60 minutes without moving the ``wd_in`` miss (-185.8 ps), and was
 stopped. Detailed routing was started from ``s5b`` as it stood.
+
+Detailed route and finish
+-------------------------
+
+Detailed routing of ``s5b`` (5 threads, 4 h 10 min, 26.3 GB) reached every partition pin. Its
+violations fell from 26,212 after the first pass to 3,754, 2,605, 152, 55 and 20, and ended at
+4 after all 64 iterations (antenna check: 0). The pass was then made the ``base`` variant and
+finished with the round-3 partition's GDS (``build/flow/partition_views_s5``). The flow's finish
+report gives setup WNS -104.3 ps and TNS -5,767 ps at SS with the extracted parasitics, against
+-1,074.2 ps in the first pass. A full ``signoff run --record`` on this database was started
+after the finish and had not ended when this record was written, so no sign-off figure of the
+second pass is given here.

@@ -56,10 +56,10 @@ signoff: signoff-pfc_channel signoff-giglio_pfc signoff-checks
 signoff-pfc_channel: giglio_pfc-partition
 	signoff run signoff/pfc_channel.toml -j $(SIGNOFF_JOBS)
 
-signoff-giglio_pfc: giglio_pfc-final signoff-pfc_channel
-	signoff run signoff/giglio_pfc.toml -j $(SIGNOFF_JOBS)
+signoff-giglio_pfc: giglio_pfc-eco signoff-pfc_channel
+	signoff run signoff/giglio_pfc.toml -j $(SIGNOFF_JOBS) -D variant=$(GIGLIO_PFC_VARIANT)
 
-signoff-checks: giglio_pfc-final
+signoff-checks: giglio_pfc-eco
 	$(MAKE) -k pfc_channel-views-check pfc_channel-lane-skew pfc_channel-check scan-shift xcheck \
 	  levels BENCH_REPORT=build/signoff/giglio_pfc/report.json
 
@@ -67,6 +67,7 @@ signoff-checks: giglio_pfc-final
 SCAN_BUILD ?= build/scan
 # The partition's netlist is the finished flow variant's, in every partition instance of the top.
 export SCAN_PARTITION_NETLIST ?= $(pfc_channel_results)/6_final.v
+export SCAN_TOP_RESULTS ?= $(giglio_pfc_results)
 
 .PHONY: scan-shift scan-shift-broken xcheck xcheck-broken
 
@@ -89,7 +90,7 @@ xcheck-broken:
 # Checks across the levels: flat timing, clock insertion, final layouts and bench figures.
 # Inputs come from the flow's final results, or from the LEVELS_* variables.
 LEVELS_BUILD ?= build/levels
-LEVELS_TOP ?= $(call flow_results,giglio_pfc)
+LEVELS_TOP ?= $(giglio_pfc_results)
 LEVELS_PARTITION ?= $(pfc_channel_results)
 LEVELS_INPUTS = LEVELS_TOP_NETLIST=$(LEVELS_TOP)/6_final.v LEVELS_TOP_SPEF=$(LEVELS_TOP)/6_final.spef \
 	LEVELS_PARTITION_NETLIST=$(LEVELS_PARTITION)/6_final.v LEVELS_PARTITION_SPEF=$(LEVELS_PARTITION)/6_final.spef
@@ -177,7 +178,7 @@ levels-bad-inputs:
 HANDOFF_BUILD ?= build/handoff
 HANDOFF_CORNERS = slow typical fast
 handoff_partition = $(pfc_channel_results)
-handoff_top = $(call flow_results,giglio_pfc)
+handoff_top = $(giglio_pfc_results)
 handoff_lane_skew = $(FLOW_WORK)/reports/asap7/pfc_channel/base/lane_skew_6_final.txt
 handoff_partition_views = $(foreach corner,$(HANDOFF_CORNERS),$(handoff_partition)/pfc_channel_$(corner).lib) \
 	$(handoff_partition)/pfc_channel.lef
@@ -195,11 +196,11 @@ handoff_pfc_channel = \
 	pfc_channel.shift.sdc constraints/pfc_channel.shift.sdc source \
 	pfc_channel_lane_skew.txt $(handoff_lane_skew) pfc_channel-lane-skew
 handoff_giglio_pfc = \
-	giglio_pfc.gds $(handoff_top)/6_final.gds base/6_final \
+	giglio_pfc.gds $(handoff_top)/6_final.gds $(GIGLIO_PFC_VARIANT)/6_final \
 	giglio_pfc.lef $(handoff_top)/giglio_pfc.lef giglio_pfc-views \
 	$(foreach corner,$(HANDOFF_CORNERS),giglio_pfc_$(corner).lib $(handoff_top)/giglio_pfc_$(corner).lib giglio_pfc-views) \
-	giglio_pfc.v $(handoff_top)/6_final.v base/6_final \
-	giglio_pfc.spef $(handoff_top)/6_final.spef base/6_final \
+	giglio_pfc.v $(handoff_top)/6_final.v $(GIGLIO_PFC_VARIANT)/6_final \
+	giglio_pfc.spef $(handoff_top)/6_final.spef $(GIGLIO_PFC_VARIANT)/6_final \
 	giglio_pfc.func.sdc constraints/giglio_pfc.func.sdc source \
 	giglio_pfc.shift.sdc constraints/giglio_pfc.shift.sdc source
 
@@ -275,7 +276,7 @@ handoff-pfc_channel: $(handoff_partition_views) $(handoff_lane_skew)
 	mv $(HANDOFF_BUILD)/pfc_channel.partial $(HANDOFF_BUILD)/pfc_channel
 
 # The top's GDS must hold the partition that is handed off, which its merge log names.
-handoff_merge_log = $(FLOW_WORK)/logs/asap7/giglio_pfc/base/6_1_merge.log
+handoff_merge_log = $(FLOW_WORK)/logs/asap7/giglio_pfc/$(GIGLIO_PFC_VARIANT)/6_1_merge.log
 
 handoff-giglio_pfc: $(handoff_top_views)
 	$(call handoff_copy,giglio_pfc)
@@ -297,4 +298,4 @@ handoff-giglio_pfc: $(handoff_top_views)
 
 pictures:
 	$(PYTHON_EXE) flow/layout_picture.py $(pfc_channel_results)/6_final.gds runs/pfc_channel_routed.png
-	$(PYTHON_EXE) flow/layout_picture.py $(call flow_results,giglio_pfc)/6_final.gds runs/giglio_pfc_routed.png
+	$(PYTHON_EXE) flow/layout_picture.py $(giglio_pfc_results)/6_final.gds runs/giglio_pfc_routed.png

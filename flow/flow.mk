@@ -31,6 +31,10 @@ flow_check = $(call orfs,$(1)) vars && \
 # The finished partition is the ECO's flow variant, from which views, lane skew and the top read.
 PFC_CHANNEL_VARIANT ?= eco
 pfc_channel_results = $(FLOW_WORK)/results/asap7/pfc_channel/$(PFC_CHANNEL_VARIANT)
+# The finished top is the ECO's flow variant, from which views, hand-off and the checks across
+# the levels read.
+GIGLIO_PFC_VARIANT ?= eco
+giglio_pfc_results = $(FLOW_WORK)/results/asap7/giglio_pfc/$(GIGLIO_PFC_VARIANT)
 
 pfc_channel-synth:
 	$(call orfs,pfc_channel) synth
@@ -170,6 +174,27 @@ giglio_pfc-route: $(top_partition)
 giglio_pfc-final: $(top_partition)
 	$(top_orfs) finish
 
+# ECO on the routed top
+# eco_shift.tcl reads the routed database in shift mode and writes what that mode needs as a
+# plan. eco.tcl makes every edit in function mode with that plan, routes the changed nets and
+# writes the fill stage of the flow variant eco, which the flow then finishes into its final
+# database and GDS.
+.PHONY: giglio_pfc-eco
+top_eco_results = $(FLOW_WORK)/results/asap7/giglio_pfc/eco
+top_eco = cd $(FLOW_HOME) && FLOW_VARS=$(call flow_vars,giglio_pfc) ECO_SCRIPTS=$(FLOW_DIR)/giglio_pfc \
+	ECO_BASE=$(call flow_results,giglio_pfc) ECO_BASE_REPORTS=$(FLOW_WORK)/reports/asap7/giglio_pfc/base \
+	ECO_RESULTS=$(top_eco_results) ECO_FUNC_SDC=$(abspath $(FLOW_DIR)/../constraints/giglio_pfc.func.sdc) \
+	ECO_SHIFT_SDC=$(abspath $(FLOW_DIR)/../constraints/giglio_pfc.shift.sdc) \
+	openroad -no_init -exit -threads $(FLOW_CORES)
+
+giglio_pfc-eco: giglio_pfc-final
+	MAKEFLAGS= $(top_orfs) vars
+	mkdir -p $(top_eco_results)
+	$(top_eco) $(FLOW_DIR)/giglio_pfc/eco_shift.tcl
+	$(top_eco) $(FLOW_DIR)/giglio_pfc/eco.tcl
+	cp $(call flow_results,giglio_pfc)/6_1_fill.sdc $(top_eco_results)/6_1_fill.sdc
+	$(top_orfs) FLOW_VARIANT=eco do-6_report do-gds
+
 # Timing views of the top, each corner in a session of its own, and its abstract, as for the
 # partition. They time the partitions through PARTITION_VIEWS.
 .PHONY: giglio_pfc-views
@@ -179,10 +204,10 @@ giglio_pfc-views:
 	MAKEFLAGS= $(top_orfs) vars
 	for corner in slow typical fast; do \
 	  FLOW_VARS=$(call flow_vars,giglio_pfc) VIEW_CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) \
-	  VIEW_RESULTS=$(call flow_results,giglio_pfc) VIEW_OBJECTS=$(top_view_objects) \
+	  VIEW_RESULTS=$(giglio_pfc_results) VIEW_OBJECTS=$(top_view_objects) \
 	  VIEW_PARTITION=$(abspath $(PARTITION_VIEWS)) VIEW_SDC=$(abspath $(FLOW_DIR)/../constraints/giglio_pfc.func.sdc) \
 	  openroad -no_init -exit -threads 1 $(FLOW_DIR)/giglio_pfc/views.tcl || exit 1; \
 	  python3 $(FLOW_DIR)/pfc_channel/view_arcs.py $(top_view_objects)/giglio_pfc_$${corner}_model.lib \
 	    $(top_view_objects)/giglio_pfc_$${corner}_arcs.txt \
-	    $(call flow_results,giglio_pfc)/giglio_pfc_$$corner.lib giglio_pfc || exit 1; \
+	    $(giglio_pfc_results)/giglio_pfc_$$corner.lib giglio_pfc || exit 1; \
 	done

@@ -107,6 +107,56 @@ violations fell from 26,212 after the first pass to 3,754, 2,605, 152, 55 and 20
 4 after all 64 iterations (antenna check: 0). The pass was then made the ``base`` variant and
 finished with the round-3 partition's GDS (``build/flow/partition_views_s5``). The flow's finish
 report gives setup WNS -104.3 ps and TNS -5,767 ps at SS with the extracted parasitics, against
--1,074.2 ps in the first pass. A full ``signoff run --record`` on this database was started
-after the finish and had not ended when this record was written, so no sign-off figure of the
-second pass is given here.
+-1,074.2 ps in the first pass. The first ``signoff run --record`` on this database was cut
+short by the end of a session after its routing check.
+
+Sign-off
+--------
+
+``signoff run signoff/giglio_pfc.toml -j 8 --record -D partition=build/flow/partition_views_s5``,
+run again while the configuration still read the ``base`` variant, ended in 45 minutes with::
+
+  SIGNOFF FAIL giglio_pfc (not signed off): 21 passed; failed: macros, ir, lvs, electrical;
+  open: routing, slack, clocks, levels
+
+The four failed checks fail only on pending rows that no longer match anything. The new grid
+holds static IR drop to 0.71% on VDD and 0.85% on VSS (at most 1%, each partition drawing
+41.83 mW), the two M6 shorts are gone, the database holds one partition abstract, and DRC passes.
+Total power is 210.8 mW on the rated workload at TT, 191.3 mW of it in the macros and partitions.
+Those rows were removed from ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first pass
+     - second pass
+   * - setup, func SS
+     - -1,074.2 ps
+     - -104.3 ps (``u_mapper.row_tile``), 277 endpoints
+   * - request lanes, func SS
+     - -87.1 ps
+     - -87.0 ps
+   * - hold, func FF
+     - -286.8 ps
+     - -190.6 ps (lane 3 ``wd_in``), 2,420 endpoints
+   * - hold, shift SS
+     - -731.6 ps
+     - -402.6 ps (APB registers into core synchronizers)
+   * - clock pin slew, TT
+     - 649 ps, 484 pins
+     - 291 ps, 627 pins
+   * - data slew, SS
+     - 399 pins
+     - 18 pins, up to 383 ps
+   * - routing
+     - 1,100 spacing, 2 shorts
+     - 4 M4 spacing at the partitions' north edges
+   * - IR drop
+     - 1.55% VDD, 1.67% VSS
+     - 0.71% VDD, 0.85% VSS
+
+Most of the function mode hold misses are scan inputs behind gated branches that reach their
+flops early, and in shift mode the APB tree under ``scan_clk`` is 400 ps shorter than the core
+tree with its delay line. Both are mended on the routed database by the ECO stage
+(``top_eco.rst``).

@@ -6,6 +6,7 @@ patience = 3
 
 [vars]
 stage = "6_final"
+variant = "eco"
 flow = "build/flow"
 partition = "build/flow/results/asap7/pfc_channel/eco"
 slow_view = "pfc_channel_slow"
@@ -14,8 +15,8 @@ fast_view = "pfc_channel_fast"
 
 [files]
 synth = "$flow/results/asap7/giglio_pfc/base/1_2_yosys.v"
-odb = "$flow/results/asap7/giglio_pfc/base/$stage.odb"
-gds = "$flow/results/asap7/giglio_pfc/base/6_final.gds"
+odb = "$flow/results/asap7/giglio_pfc/$variant/$stage.odb"
+gds = "$flow/results/asap7/giglio_pfc/$variant/6_final.gds"
 
 # Each partition draws the power of its own sign-off run on the rated workload (41.83 mW at TT,
 # round 3), since its timing views carry none.

@@ -1,6 +1,7 @@
 # pfc_channel ECO on the routed partition
 source $::env(FLOW_VARS)
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [file normalize [info script]]]/../eco_route.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -42,12 +43,7 @@ proc drive_loads {name master loads {near NULL}} {
 
 # Starting point, to tell new, resized and moved cells from the rest after the edits
 remove_fillers
-set masters_before {}
-set origins_before {}
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-  dict set origins_before [$inst getName] [$inst getOrigin]
-}
+set before [eco_snapshot]
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
@@ -235,96 +231,9 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Only new and resized cells are placed, and the rest stays where it was routed. A swap to
-# another Vt keeps the footprint and pins, so such a cell is held with the rest.
-proc footprint {master} {
-  regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} name
-  return $name
-}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name]} continue
-  set before [$db findMaster [dict get $masters_before $name]]
-  if {[footprint $before] eq [footprint [$inst getMaster]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-check_placement -verbose
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Routing again
-# Only the nets of new, resized and moved cells lose their wires, so that every other net, the
-# request lanes among them, keeps the routing that was timed. The second round routed every net
-# again from the guides, which took 48 minutes and moved untouched lane wiring.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters_before $name]
-      && [footprint [$db findMaster [dict get $masters_before $name]]] eq [footprint [$inst getMaster]]
-      && [dict get $origins_before $name] eq [$inst getOrigin]} continue
-  lappend changed $inst
-}
-set rerouted {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    dict set rerouted $net 1
-  }
-}
-
-# The base route can end with a few violations beside the slot banks' M4 pins (two shorts at
-# bank 1 in one run). The signal nets named in its report are routed again with the rest.
-set drc_report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $drc_report]] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted $net]} continue
-  puts "ECO: [$net getName] has a violation in the base route"
-  dict set rerouted $net 1
-}
-close $drc_report
-dict for {net unused} $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "ECO: [llength $changed] new, resized or moved cells, [dict size $rerouted] nets routed again"
-global_route -end_incremental
-
-# Detailed routing can stop with DRT-1231 (a pin without an access point) on an untouched net,
-# a scan enable each time so far. That net loses its wires too, and routing starts again in the
-# same session.
-set route [list detailed_route -output_drc $::env(ECO_RESULTS)/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
-set attempt 1
-while {[catch {tee -variable route_log $route} message]} {
-  set blocked {}
-  if {![info exists route_log]} {
-    set route_log ""
-  }
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set iterm NULL
-    if {$inst ne "NULL"} {
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    }
-    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend blocked [$net getName]
-    }
-  }
-  if {[llength $blocked] == 0 || [incr attempt] > 4} {
-    error "detailed route stopped: $message"
-  }
-  puts "ECO: detailed route attempt $attempt, wires taken out of [join $blocked {, }]"
-}
+# Placement and routing of the changes
+eco_place $before
+eco_route $before $::env(REPORTS_DIR)/5_route_drc.rpt $::env(ECO_RESULTS)/5_route_drc.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect

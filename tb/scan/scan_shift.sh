@@ -28,7 +28,7 @@ if [ "$level" = pfc_channel ]; then
   tb=scan_channel_tb
   chains=8
 elif [ "$level" = giglio_pfc ]; then
-  top=$results/giglio_pfc/base
+  top=${SCAN_TOP_RESULTS:-$results/giglio_pfc/base}
   if [ -n "$netlist" ]; then
     cp "$netlist" "$build/giglio_pfc_source.v"
   else

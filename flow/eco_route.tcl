@@ -1,0 +1,102 @@
+# Placement and routing of an ECO on a routed database, for both levels
+
+# Every cell's master and origin before the edits
+proc eco_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
+  }
+  return $cells
+}
+
+proc eco_footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} name
+  return $name
+}
+
+# Only new and resized cells are placed, and the rest stays where it was routed. A swap to
+# another Vt keeps the footprint and pins, so such a cell is held with the rest.
+proc eco_place {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    set master [lindex [dict get $before $name] 0]
+    if {[eco_footprint $master] eq [eco_footprint [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  check_placement -verbose
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Only the nets of new, resized and moved cells lose their wires, with the signal nets that the
+# base route's report names, so that every other net keeps the routing that was timed. The
+# incremental global route must have been started before the edits.
+proc eco_route {before base_drc_report drc_report} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master origin
+      if {[eco_footprint $master] eq [eco_footprint [[$inst getMaster] getName]] && $origin eq [$inst getOrigin]} continue
+    }
+    lappend changed $inst
+  }
+  set rerouted {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set rerouted $net 1
+    }
+  }
+  set report [open $base_drc_report]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted $net]} continue
+    puts "ECO: [$net getName] has a violation in the base route"
+    dict set rerouted $net 1
+  }
+  close $report
+  dict for {net unused} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: [llength $changed] new, resized or moved cells, [dict size $rerouted] nets routed again"
+  global_route -end_incremental
+
+  # Detailed routing can stop with DRT-1231 (a pin without an access point) on an untouched net,
+  # a scan enable each time so far in the partition. That net loses its wires too, and routing
+  # starts again in the same session.
+  set route [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+  set attempt 1
+  set ::eco_route_log ""
+  while {[catch {tee -variable ::eco_route_log $route} message]} {
+    set blocked {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $::eco_route_log] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set iterm NULL
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      }
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend blocked [$net getName]
+      }
+    }
+    if {[llength $blocked] == 0 || [incr attempt] > 4} {
+      error "detailed route stopped: $message"
+    }
+    puts "ECO: detailed route attempt $attempt, wires taken out of [join $blocked {, }]"
+  }
+}

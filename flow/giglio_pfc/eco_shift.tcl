@@ -1,0 +1,69 @@
+# giglio_pfc ECO, shift mode: what the scan clock needs, written as a plan for the ECO session
+source $::env(FLOW_VARS)
+source $::env(ECO_SCRIPTS)/eco_edits.tcl
+load_routed $::env(ECO_BASE)/6_final.odb $::env(ECO_BASE)/6_final.spef $::env(ECO_SHIFT_SDC)
+set block [ord::get_db_block]
+report_worst_slack -min -digits 1
+
+# Scan clock into the APB tree
+# In shift, scan_clk reaches the APB registers through their own short tree and the core
+# registers through the core tree's delay line, about 540 ps later at SS, so every path from
+# the APB registers into core synchronizers missed hold by up to 400 ps. Delay cells on the APB
+# clock mux's scan input bring that tree to the core tree's mean. Function mode never passes
+# this input.
+proc mux_output {mux} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $mux/* [$inst getName]]} continue
+    set net [output_net $inst]
+    foreach load [$net getITerms] {
+      if {![string match $mux/* [[$load getInst] getName]]} { return $net }
+    }
+  }
+  utl::error FLW 941 "no clock leaves $mux"
+}
+
+set apb_sinks [tree_sinks [mux_output u_apb_clock_mux]]
+set core_sinks [tree_sinks [mux_output u_core_clock_mux]]
+set scan_input [mux_scan_input u_apb_clock_mux]
+set delay_master HB4xp67_ASAP7_75t_R
+set delay_cells 0
+set step 0.0
+set gap [expr {[mean_arrival $core_sinks] - [mean_arrival $apb_sinks]}]
+puts [format "Scan clock: APB tree %.1f ps before the core tree at SS (%d and %d sinks)" $gap [llength $apb_sinks] [llength $core_sinks]]
+while {$gap > $step / 2.0 && $delay_cells < 16} {
+  set cell [insert_before $scan_input $delay_master eco_scan_clock]
+  set scan_input [$cell findITerm A]
+  incr delay_cells
+  set last $gap
+  set gap [expr {[mean_arrival $core_sinks] - [mean_arrival $apb_sinks]}]
+  set step [expr {$last - $gap}]
+  puts [format "Scan clock: %d delay cells, APB tree %.1f ps before the core tree" $delay_cells $gap]
+}
+report_worst_slack -min -digits 1
+
+# Shift hold plan
+# Each endpoint that still misses hold in shift gets a delay need in FF ps. A miss at SS needs
+# half as much at FF, since the cells take about twice as long there.
+set plan [open $::env(ECO_RESULTS)/eco_shift_plan.txt w]
+puts $plan "scan_clock_cells $delay_master $delay_cells"
+set margin 5.0
+set needs {}
+foreach corner $::env(CORNERS) {
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} continue
+    set need [expr {$margin - [get_property $path slack]}]
+    if {$corner eq "slow"} {
+      set need [expr {$need / 2.0}]
+    }
+    set name [$iterm getName]
+    if {![dict exists $needs $name] || [dict get $needs $name] < $need} {
+      dict set needs $name $need
+    }
+  }
+}
+dict for {name need} $needs {
+  puts $plan [format "hold %s %.1f" $name $need]
+}
+close $plan
+puts "Shift plan: $delay_cells scan clock cells, [dict size $needs] endpoints to delay"

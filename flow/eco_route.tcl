@@ -15,19 +15,29 @@ proc eco_footprint {master} {
 }
 
 # Only new and resized cells are placed, and the rest stays where it was routed. A swap to
-# another Vt keeps the footprint and pins, so such a cell is held with the rest.
+# another Vt keeps the footprint and pins, so such a cell is held with the rest. Each placed cell
+# keeps a site free on both sides, because a cell set hard against a routed register once left
+# that register's scan enable pin with no access point (DRT-1231), an hour into the top's route.
 proc eco_place {before} {
   set locked {}
+  set placed {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    set master [lindex [dict get $before $name] 0]
-    if {[eco_footprint $master] eq [eco_footprint [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
+    if {[dict exists $before $name]} {
+      set master [lindex [dict get $before $name] 0]
+      if {[eco_footprint $master] eq [eco_footprint [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        continue
+      }
     }
+    lappend placed $inst
   }
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  if {[llength $placed] > 0} {
+    set_placement_padding -instances [lmap inst $placed { sta::find_instance [$inst getName] }] -left 1 -right 1
+  }
   detailed_placement
   check_placement -verbose
   foreach inst $locked {

@@ -259,6 +259,16 @@ the stage did not produce that figure.
      - \-
      - 66.0%
      - ``top_second_pass.rst``
+   * - ``giglio_pfc``
+     - second pass routed and finished, 85dce50
+     - sign-off, FAIL
+     - -104.3
+     - -4,486
+     - -190.6 FF, -402.6 shift SS
+     - 0
+     - 4 router violations, drc and lvs pass
+     - \-
+     - ``top_second_pass.rst``
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each level, written by
 ``signoff run --record``, which the ``record`` check compares later runs with.

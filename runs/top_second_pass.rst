@@ -160,3 +160,8 @@ Most of the function mode hold misses are scan inputs behind gated branches that
 flops early, and in shift mode the APB tree under ``scan_clk`` is 400 ps shorter than the core
 tree with its delay line. Both are mended on the routed database by the ECO stage
 (``top_eco.rst``).
+
+The picture ``giglio_pfc_routed.png`` is this pass's finished GDS (``flow/layout_picture.py`` on
+the ``base`` variant's ``6_final.gds``): the descriptor macros of lanes 0 and 1 at the west ends
+of their stretches, those of lanes 2 and 3 at the east ends, and the thermal monitor keep-out
+above partition 1.

@@ -87,6 +87,7 @@ placed cell and, on DRT-1231, takes the wires out of the named net and routes ag
 session (``flow/eco_route.tcl``). The second run (14 threads) legalized 5,656 cells with the
 padding (largest move 19.0 um) and met DRT-1231 twice more, on the same scan enable pin and on
 a scan input of lane 3's FIFO, going on each time from the wiring it had (1,758, then 3,483
-violations). It was still routing when this record was written, so no ECO figure after routing
-exists yet. A cell set beside a register's pin should rather be kept out of the pin's access
+violations). Each attempt starts again from the zeroth pass, and the third went back up to 12,667
+violations after that pass and 13,509 in the first repair iteration, so the run was stopped
+after 2 h 20 min. No ECO figure after routing exists. A cell set beside a register's pin should rather be kept out of the pin's access
 tracks than only a site away, which the next run must look at.

@@ -39,10 +39,17 @@ proc centre {iterms} {
 }
 
 # Slot macro clocks
-# Each macro clock pin joins the nearest register leaf of its own clock.
+# Each macro clock pin gets a buffer of its own beside the pin, fed from the input of the nearest
+# register leaf of its own clock, so it sees about that leaf's latency. Hung on the leaf itself,
+# the write clocks of three macros shared one return clock leaf 35 to 80 um below them: at FF
+# their pins saw 438 ps of slew and 193 ps of wire, which cost 32.7 ps of hold on 99 write
+# address and data pins and left the leaf's own registers at 151 ps of slew at TT.
+set macro_clock_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
+set index 0
 foreach entry $::slot_macro_clocks {
   lassign $entry name pin root
-  set iterm [[$block findInst $name] findITerm $pin]
+  set macro [$block findInst $name]
+  set iterm [$macro findITerm $pin]
   lassign [$iterm getAvgXY] found x y
   set best ""
   foreach net [leaf_nets [$block findNet $root]] {
@@ -50,8 +57,18 @@ foreach entry $::slot_macro_clocks {
     set distance [expr {abs($left - $x) + abs($bottom - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
   }
-  $iterm connect [lindex $best 1]
-  puts "Slot macro clock $name/$pin on [[lindex $best 1] getName]"
+  set leaf [driver_of [lindex $best 1]]
+  set buffer [odb::dbInst_create $block $macro_clock_buffer slot_macro_clock_[incr index]]
+  set net [odb::dbNet_create $block slot_macro_clock_[set index]_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  # Below the macro's pin edge; detailed placement moves it clear of the halo.
+  set box [$macro getBBox]
+  $buffer setLocation $x [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 2000 : [$box yMax] + 2000}]
+  $buffer setPlacementStatus PLACED
+  puts "Slot macro clock $name/$pin: [$buffer getName] beside the pin, fed with leaf [$leaf getName] ([expr {[lindex $best 0] / 1000.0}] um away)"
 }
 
 # Request link leaf

@@ -147,6 +147,29 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_
   }
 }
 
+# Launch registers
+# On the rebuilt layout the worst enable paths start at an SDFHx1 of the queue's insert compare
+# that drives 13.5 fF of wire with 221 ps of slew and 180 ps of delay at SS, over a third of the
+# path. Every scan register that starts a path within 5 ps at SS and slews over 120 ps at its
+# output takes the size two steps up, one or two sites wider, which detailed placement makes room
+# for beside it.
+set flop_sizes {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 5.0] {
+  set start ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output"} { set start $pin; break }
+  }
+  if {$start eq "" || [get_property $start slew_max] <= 120.0} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+  if {[$inst isDoNotTouch] || ![regexp {^(SDFHx[0-9])_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> size flavor]} continue
+  set index [expr {min([lsearch -exact $flop_sizes $size] + 2, [llength $flop_sizes] - 1)}]
+  set master [$db findMaster [lindex $flop_sizes $index]_ASAP7_75t_$flavor]
+  if {$master eq "NULL" || $master eq [$inst getMaster]} continue
+  puts "Launch register: [$inst getName] [[$inst getMaster] getName] to [$master getName], [get_property $start slew_max] ps"
+  $inst swapMaster $master
+}
+
 # Address gate enables
 # The enables of the queue's address gates end at a NOR2x2, which has no larger size, and
 # missed by 1.6 ps at SS. Every RVT cell on those paths takes its LVT twin of the same
@@ -166,6 +189,13 @@ proc lvt_twins {paths label} {
   }
 }
 lvt_twins [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 10.0 -to [get_pins -hierarchical *u_address_gate/u_icg/ENA]] "Gate enable"
+
+# Setup paths
+# On the rebuilt layout the base route's worst path (-36.9 ps at SS) runs from the queue's head
+# through three buffers of the head select, with 35 to 69 loads each, and six gates into a
+# request address register. Besides the buffer sizes above, every RVT cell left on a path within
+# 5 ps takes its LVT twin of the same footprint, as on the top, which needs no new wiring.
+lvt_twins [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 5.0] "Setup path"
 
 # Enable buffers
 # The last gate on the worst enable paths (NOR2x2 or AOI21x1) drives 30 to 40 um of wire to the
@@ -213,6 +243,27 @@ foreach cell [get_cells -filter "ref_name =~ BUFx*"] {
   if {$worst <= 300.0} continue
   puts "Data slew: [$inst getName] ($worst ps), second driver for [llength $far] loads"
   drive_loads slew_buffer_[incr index] $slew_buffer $far
+}
+
+# Register output slew
+# A register's output can reach a far load at over sign-off's 320 ps at SS: on the rebuilt layout
+# a request address register drove an INVx1 33 um away at 327.6 ps. Every scan register with a
+# data load over 300 ps at SS takes the size two steps up, as the launch registers above.
+foreach pin [get_pins -of_objects [all_registers -cells] -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  set worst 0.0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  if {$worst <= 300.0} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[$inst isDoNotTouch] || ![regexp {^(SDFHx[0-9])_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> size flavor]} continue
+  set index [expr {min([lsearch -exact $flop_sizes $size] + 2, [llength $flop_sizes] - 1)}]
+  set master [$db findMaster [lindex $flop_sizes $index]_ASAP7_75t_$flavor]
+  if {$master eq "NULL" || $master eq [$inst getMaster]} continue
+  puts "Register output slew: [$inst getName] [[$inst getMaster] getName] to [$master getName], $worst ps at a load"
+  $inst swapMaster $master
 }
 
 # Link reset flag clock

@@ -353,6 +353,32 @@ set free [lmap name $core_flops { expr {[dict exists $gated $name] ? [continue] 
 set free_mean [mean_latency $free]
 puts [format "Core clock: %d free flops at %.1f ps, %d gated branches" [llength $free] $free_mean [llength $branches]]
 
+# Register tree
+# The tree builder's latency balancing is off (-no_insertion_delay, see config.mk). With it, the
+# third pass hung lane 3's gates at the end of chains of up to five delay buffers, 120 to 200 ps
+# after the free flops, at a mean of 699 ps. Without it, the gates' tree and the register tree
+# leave the root side by side (clock.tcl puts the free flops below a root of their own), the free
+# flops come at about 400 ps, and every gated branch comes its gate and sub-tree later (+42 to
+# +247 ps, median +122 ps, in a trial on the third pass's placement). Delay cells ahead of the
+# register tree's root bring the free flops to the
+# REGISTER_TREE_QUANTILE of the branches' offsets, since they are shared and add no skew. Most
+# branches are then early and take delay cells of their own below, and only the rest move to
+# earlier nets.
+set register_tree_quantile 0.9
+set regs_root [$block findInst core_register_root]
+if {$regs_root eq "NULL"} { utl::error FLW 918 "no register tree below [$core_root getName]" }
+set offsets [lsort -real [lmap branch $branches {
+  expr {[mean_latency [lindex $branch 1]] - $free_mean}
+}]]
+set lead [lindex $offsets [expr {int([llength $offsets] * $register_tree_quantile)}]]
+puts [format "Register tree: branches %+.1f to %+.1f ps from the free flops, root delayed by %.1f ps" \
+  [lindex $offsets 0] [lindex $offsets end] $lead]
+if {$lead > 5.0} {
+  match_delays [list [list [list [$regs_root findITerm A]] [expr {$free_mean + $lead}] [list mean_latency $free]]]
+  set free_mean [mean_latency $free]
+  puts [format "Register tree: free flops now at %.1f ps" $free_mean]
+}
+
 # A late branch is moved up the buffer chain that feeds it. All late branches move together, and
 # each goes back unless it came closer to the free flops once parasitics are estimated again,
 # since its new driver can stand far from the gate.

@@ -79,6 +79,10 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The tree builder's latency balancing between the gates' tree and the register tree is off:
+# in the third pass it put chains of up to five delay buffers ahead of lane 3's gates, 120 to
+# 200 ps after the free flops. clock_balance.tcl delays the register tree's root instead.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -no_insertion_delay
 export FLOW_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10

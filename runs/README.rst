@@ -299,6 +299,26 @@ the stage did not produce that figure.
      - \-
      - \-
      - ``top_third_pass.rst``
+   * - ``pfc_channel``
+     - fourth round, slot macro clock buffers and the wider ECO, 0086595
+     - sign-off, OPEN
+     - +9.0 (lane outputs -1.3, pending)
+     - 0
+     - +0.8 FF
+     - 0
+     - 0 router violations; drc and lvs pass
+     - \-
+     - ``fourth_pass.rst``
+   * - ``giglio_pfc``
+     - fourth pass trial 10, register and gate trees of their own, 8150cf7
+     - global route; detailed route stopped at 26,150 violations
+     - -157.9
+     - -8,909
+     - -191.2 after the tree's repair
+     - 0
+     - \-
+     - \-
+     - ``fourth_pass.rst``
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each level, written by
 ``signoff run --record``, which the ``record`` check compares later runs with.

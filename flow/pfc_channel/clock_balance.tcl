@@ -64,7 +64,7 @@ foreach entry $::slot_macro_clocks {
   [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  # Below the macro's pin edge; detailed placement moves it clear of the halo.
+  # Past the macro's end nearer the pin; detailed placement moves it clear of the halo.
   set box [$macro getBBox]
   $buffer setLocation $x [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 2000 : [$box yMax] + 2000}]
   $buffer setPlacementStatus PLACED

@@ -153,7 +153,16 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_
 # path. Every scan register that starts a path within 5 ps at SS and slews over 120 ps at its
 # output takes the size two steps up, one or two sites wider, which detailed placement makes room
 # for beside it.
-set flop_sizes {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
+proc upsize_register {pin label figure} {
+  set sizes {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[$inst isDoNotTouch] || ![regexp {^(SDFHx[0-9])_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> size flavor]} return
+  set index [expr {min([lsearch -exact $sizes $size] + 2, [llength $sizes] - 1)}]
+  set master [[ord::get_db] findMaster [lindex $sizes $index]_ASAP7_75t_$flavor]
+  if {$master eq "NULL" || $master eq [$inst getMaster]} return
+  puts "$label: [$inst getName] [[$inst getMaster] getName] to [$master getName], $figure ps"
+  $inst swapMaster $master
+}
 foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 5.0] {
   set start ""
   foreach point [get_property $path points] {
@@ -161,13 +170,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_
     if {[get_property $pin direction] eq "output"} { set start $pin; break }
   }
   if {$start eq "" || [get_property $start slew_max] <= 120.0} continue
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
-  if {[$inst isDoNotTouch] || ![regexp {^(SDFHx[0-9])_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> size flavor]} continue
-  set index [expr {min([lsearch -exact $flop_sizes $size] + 2, [llength $flop_sizes] - 1)}]
-  set master [$db findMaster [lindex $flop_sizes $index]_ASAP7_75t_$flavor]
-  if {$master eq "NULL" || $master eq [$inst getMaster]} continue
-  puts "Launch register: [$inst getName] [[$inst getMaster] getName] to [$master getName], [get_property $start slew_max] ps"
-  $inst swapMaster $master
+  upsize_register $start "Launch register" [get_property $start slew_max]
 }
 
 # Address gate enables
@@ -257,13 +260,7 @@ foreach pin [get_pins -of_objects [all_registers -cells] -filter "direction == o
     set worst [expr {max($worst, [get_property $load slew_max])}]
   }
   if {$worst <= 300.0} continue
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {[$inst isDoNotTouch] || ![regexp {^(SDFHx[0-9])_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> size flavor]} continue
-  set index [expr {min([lsearch -exact $flop_sizes $size] + 2, [llength $flop_sizes] - 1)}]
-  set master [$db findMaster [lindex $flop_sizes $index]_ASAP7_75t_$flavor]
-  if {$master eq "NULL" || $master eq [$inst getMaster]} continue
-  puts "Register output slew: [$inst getName] [[$inst getMaster] getName] to [$master getName], $worst ps at a load"
-  $inst swapMaster $master
+  upsize_register $pin "Register output slew" $worst
 }
 
 # Link reset flag clock

@@ -311,7 +311,7 @@ the stage did not produce that figure.
      - ``fourth_pass.rst``
    * - ``giglio_pfc``
      - fourth pass trial 10, register and gate trees of their own, 8150cf7
-     - global route; detailed route stopped at 26,150 violations
+     - global route; detailed route stopped for time after its first pass (26,150 violations)
      - -157.9
      - -8,909
      - -191.2 after the tree's repair

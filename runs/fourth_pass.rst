@@ -158,8 +158,9 @@ to measure the tree and run the ECO on it.
 
 Detailed routing of trial 10 (``do-5_2_route``, 8 threads, beside the partition's ECO on 6)
 took 5 min 42 s for pin access and 34 min 41 s for its first pass, which left 26,150
-violations; the second pass had 19,534 at 40% after 19 minutes. At that pace the route would not
+violations; its second pass had 19,534 at 40% after 19 minutes. At that pace the route would not
 end within the session, so it was stopped, and the top has no routed database from this pass.
-The violation report of the first pass was not read, so the cause is not known. The tree
-stage's 14,344 hold buffers are not enough to explain it alone: the first pass's rebuild placed
-14,681 at the same stage (``top_route.rst``) and its route ended.
+This is the second pass's pace and count: its route left 26,212 violations after the first
+pass, fell to 3,754, 2,605, 152, 55 and 20, and ended at 4 after all 64 iterations, in 4 h
+10 min on 5 threads (``top_second_pass.rst``). The top's route therefore needs a session of its
+own from the start, on the t10 database of this pass or a rebuild of it.

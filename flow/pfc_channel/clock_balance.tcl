@@ -41,7 +41,7 @@ proc centre {iterms} {
 # Slot macro clocks
 # Each macro clock pin gets a buffer of its own beside the pin, fed from the input of the nearest
 # register leaf of its own clock, so it sees about that leaf's latency. Hung on the leaf itself,
-# the write clocks of three macros shared one return clock leaf 35 to 80 um below them: at FF
+# the write clocks of three macros shared one return clock leaf 35 to 118 um from them: at FF
 # their pins saw 438 ps of slew and 193 ps of wire, which cost 32.7 ps of hold on 99 write
 # address and data pins and left the leaf's own registers at 151 ps of slew at TT.
 set macro_clock_buffer [$db findMaster BUFx12f_ASAP7_75t_L]

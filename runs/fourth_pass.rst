@@ -99,6 +99,13 @@ at SS.
   TT), bench, coverage, mutants, equivalence, gate simulation, constraints and goals pass.
 - ``runs/signoff.csv`` now holds this run's figures.
 
+A probe of one repair for the lanes: the 29 lanes more than 6 ps late at FF took an SLVT
+``AND2x4`` in place of their LVT one, measured by ``flow/lane_skew.tcl``'s method on the final
+database with the SLVT gate library read in addition (the flow reads only the SLVT buffer and
+register libraries). The lanes then span +3.5 / -28.2 ps at SS and +8.8 / -9.9 ps at FF: 1.8 ps
+gained at FF, where 3.8 ps are missing, and the early side at SS broken. A threshold change of
+the lanes' gates does not close the window.
+
 Top: clock trees of their own for registers and gates
 -----------------------------------------------------
 

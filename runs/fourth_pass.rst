@@ -106,6 +106,37 @@ register libraries). The lanes then span +3.5 / -28.2 ps at SS and +8.8 / -9.9 p
 gained at FF, where 3.8 ps are missing, and the early side at SS broken. A threshold change of
 the lanes' gates does not close the window.
 
+The same probe with other masters for the ``txc`` forward cell (``u_txc_forward/u_forward``,
+``HB2xp67`` SLVT), lanes' latest and earliest against ``txc`` in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - forward cell
+     - SS
+     - FF
+   * - ``HB2xp67`` SLVT (as built)
+     - +8.1 / -25.1
+     - +10.6 / -9.9
+   * - ``HB3xp67`` SLVT
+     - -2.6 / -37.3
+     - +3.9 / -17.5
+   * - ``HB2xp67`` LVT
+     - -10.3 / -46.1
+     - +4.5 / -16.9
+   * - ``HB2xp67`` RVT
+     - -40.6 / -80.1
+     - -4.8 / -27.6
+   * - ``HB1xp67`` SLVT
+     - +18.4 / -13.1
+     - +17.1 / -2.5
+
+A slower forward cell moves ``txc`` 1.6 to 1.8 times as far at SS as at FF, while the window
+needs it about 10 ps later at FF and at most 1.9 ps later at SS, where the lanes already fill
+33.2 of the window's 33.8 ps. No forward cell of this kind closes both corners: the forward
+path scales unlike the lanes' register, inverter and gate, and a forward path that tracks them
+is what the window needs.
+
 Top: clock trees of their own for registers and gates
 -----------------------------------------------------
 

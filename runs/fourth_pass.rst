@@ -131,7 +131,7 @@ The same probe with other masters for the ``txc`` forward cell (``u_txc_forward/
      - +18.4 / -13.1
      - +17.1 / -2.5
 
-A slower forward cell moves ``txc`` 1.6 to 1.8 times as far at SS as at FF, while the window
+Another forward cell moves ``txc`` 1.6 to 3.2 times as far at SS as at FF, while the window
 needs it about 10 ps later at FF and at most 1.9 ps later at SS, where the lanes already fill
 33.2 of the window's 33.8 ps. No forward cell of this kind closes both corners: the forward
 path scales unlike the lanes' register, inverter and gate, and a forward path that tracks them

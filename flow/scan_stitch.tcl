@@ -55,8 +55,9 @@ foreach inst [$block getInsts] {
 }
 
 # Serpentine through columns of each group, falling-edge groups first
-# A falling-edge flop ahead of a rising-edge one in the same chain would take two bits in one
-# shift cycle, so every chain holds its falling-edge flops before its rising-edge ones.
+# A rising-edge flop ahead of a falling-edge one in the same chain would pass its bit on in the
+# same shift cycle, so every chain holds its falling-edge flops before its rising-edge ones,
+# except the head flop that the chain loop below gives a lockup latch.
 set core [$block getCoreArea]
 set column_width [expr {max(2000, ([$core xMax] - [$core xMin]) / ($chain_count * 4))}]
 set ordered {}
@@ -84,6 +85,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set last [expr {($chain + 1) * $total / $chain_count - 1}]
   set members [lrange $ordered $first $last]
 
+  # A chain that starts on a falling-edge flop would give scan_in half a shift period, so its
+  # first rising-edge flop moves to the head, and a lockup latch behind it (below) holds that
+  # flop's bit for the falling-edge flops that follow.
+  set head [lsearch -exact -index {1 1} $members H]
+  if {[lindex $members 0 1 1] eq "L" && $head > 0} {
+    set members [linsert [lreplace $members $head $head] 0 [lindex $members $head]]
+  }
+
   # A chain must not end on a synchronizer's first stage, whose output would then reach a port.
   set tail [expr {[llength $members] - 1}]
   while {$tail > 0 && [string match *first_stage* [[lindex $members $tail 0] getName]]} {
@@ -106,8 +115,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lassign $previous previous_inst previous_root previous_edge
       # Crossing to another clock tree on the same edge goes through a lockup latch that holds
       # the bit for half a cycle of the launching clock, so skew between the trees can't race.
-      if {$root ne $previous_root && $edge eq $previous_edge} {
-        set latch_master [$db findMaster [expr {$edge eq "H" ? "DLLx1" : "DHLx1"}]_ASAP7_75t_R]
+      # A rising-edge flop ahead of a falling-edge one needs the same latch, open while the
+      # launching clock is low, or the falling-edge flop would take the bit in the same cycle.
+      if {($root ne $previous_root && $edge eq $previous_edge) || ($previous_edge eq "H" && $edge eq "L")} {
+        set latch_master [$db findMaster [expr {$previous_edge eq "H" ? "DLLx1" : "DHLx1"}]_ASAP7_75t_R]
         set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$lockups"]
         [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
         [$latch findITerm D] connect $net

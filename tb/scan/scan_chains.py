@@ -277,6 +277,8 @@ def trace(module, modules, chain, cache):
             net = net_of(module, modules, name, "QN")
         elif kind == "latch":
             result["latches"] += 1
+            # Lower case: the level at which the latch is open
+            result["edges"] += LATCH.match(module.instances[name][0]).group(1).lower()
             net = net_of(module, modules, name, "Q")
         else:
             instance, pin = name
@@ -356,9 +358,12 @@ def main():
             hex_lines.append("ffffffc")
             continue
         edges = f"{result['edges'].count('L')}L+{result['edges'].count('H')}H"
-        if "HL" in result["edges"]:
-            errors.append(f"chain {chain} has a falling-edge flop after a rising-edge one, "
-                          "so a bit would pass both in one shift cycle")
+        # A rising-edge flop may lead a falling-edge one only through a latch that is open while
+        # the clock is low, which holds the bit through the high phase.
+        if re.search(r"Hh*L", result["edges"]):
+            errors.append(f"chain {chain} has a falling-edge flop after a rising-edge one without "
+                          "a lockup latch open while the clock is low, so a bit would pass both "
+                          "in one shift cycle")
         synchronizer = bool(SYNC_FIRST_STAGE.search(result["last"] or ""))
         if synchronizer:
             errors.append(f"chain {chain} ends on a synchronizer's first stage: {result['last']}")

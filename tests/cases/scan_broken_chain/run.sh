@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# The scan shift check on partition netlists with chain 3 broken must fail, and name chain 3.
+# The scan shift check on partition netlists with chain 3 broken, or with the lockup latch behind
+# chain 0's head flop bypassed, must fail, and name the chain.
 set -uo pipefail
 
 build=$1
@@ -7,13 +8,14 @@ results=$2
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 source=${SCAN_PARTITION_NETLIST:-$results/pfc_channel/base/6_final.v}
-chain=3
 
 [ -f "$source" ] || { echo "ERROR partition netlist $source does not exist"; exit 1; }
 mkdir -p "$build"
 python3 "$root/tb/scan/cell_models.py" --out "$build/cells" > /dev/null || exit 1
 
-for defect in cut scan_enable; do
+for case in cut:3 scan_enable:3 lockup:0; do
+  defect=${case%:*}
+  chain=${case#*:}
   python3 "$here/break_chain.py" "$source" "$build/$defect.v" --defect $defect --chain $chain \
     --library "$build/cells/cells_combinational.v" --library "$build/cells/cells_sequential.v" \
     --library "$root/rtl/models/fakeregfile_128x64.sv" || exit 1

@@ -76,4 +76,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route_detours.tcl
 # The SLVT lane cells need SLVT fill beside them, since each flavor has its own implant.
 export FILL_CELLS = $(addsuffix R, $(FILL_CELLS_T)) $(addsuffix SL, $(FILL_CELLS_T))
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+# Overflow fell slowly over the last rounds of a congested route (6, 4, 2, 3 and 2 tiles at
+# rounds 60 to 100), so the router gets a hundred.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose

@@ -68,6 +68,10 @@ foreach name [macros_of pfc_channel] {
 # its pins facing into the lane slice. Over a macro only 10 um of the strip is left to M1 to M4,
 # so no macro may stand at the strip's centre, where the merge gathers all four lanes.
 set macro_edges $::env(DESCRIPTOR_MACRO_EDGES)
+# Each macro stands one M4 track above the partition. A read data pin 48 nm above the macro's
+# edge lay 48 nm from the partition's M4 obstruction on the edge, where wide metal needs 72 nm, and
+# the router left that spacing violation in every route.
+set macro_y [expr {$partition_top + 0.048}]
 foreach name [macros_of fakeram_256x64] {
   regexp {u_lane([0-3])} $name -> n
   set x [dict get $partition_x $n]
@@ -75,9 +79,9 @@ foreach name [macros_of fakeram_256x64] {
     # Its origin stays on the grid of both the M5 tracks and the placement sites (432 nm).
     set macro_width [ord::dbu_to_microns [[[$block findInst $name] getMaster] getWidth]]
     set east_x [expr {floor(($x + $partition_width - $macro_width) / 0.432) * 0.432}]
-    place_macro -macro_name $name -location [list $east_x $partition_top] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $east_x $macro_y] -orientation R0 -exact
   } else {
-    place_macro -macro_name $name -location [list $x $partition_top] -orientation MY -exact
+    place_macro -macro_name $name -location [list $x $macro_y] -orientation MY -exact
   }
 }
 

@@ -320,6 +320,17 @@ the stage did not produce that figure.
      - \-
      - ``fourth_pass.rst``
 
+   * - ``giglio_pfc``
+     - fifth pass, trial 10 routed and finished, cbe2f0f (work area lost with the machine)
+     - detailed route (4 M4 violations) and finish; ECO and sign-off cut off
+     - -102.5
+     - -9,462.4
+     - \-
+     - 0
+     - 4 M4 spacing, one per partition
+     - \-
+     - ``fifth_pass.rst``
+
 ``signoff.csv`` holds the main figures of the last full sign-off run of each level, written by
 ``signoff run --record``, which the ``record`` check compares later runs with.
 

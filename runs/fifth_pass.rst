@@ -1,0 +1,208 @@
+Fifth pass: the top's first routed database on its own trees, and a rebuild on a new machine
+============================================================================================
+
+Figures are at SS with 5% OCV and the setup uncertainty unless a corner is named.
+
+Top: detailed route, finish and ECO of trial 10 (commit cbe2f0f)
+----------------------------------------------------------------
+
+These runs went on from the work area that the fourth pass left (``fourth_pass.rst``): trial
+10's global route, stamped for the committed flow, with a copy of the fourth round's final
+partition views (``PARTITION_VIEWS=<copy>``, the ECO variant's GDS, LEF and three Liberty
+views). The machine that held the work area was replaced before the top's ECO and sign-off
+ended, so none of these databases exists any more, and the figures below are the runs' own
+logs as read during the session.
+
+``make giglio_pfc-route`` (8 threads) took 2 h 53 min at a peak of 27.4 GB. Its first pass left
+14,720 violations (the second pass's route, 26,212), then 2,408, 189 and 81, and it ended with
+4 after all 64 iterations. The four are the M4 spacing violations of the second pass, one per
+partition: ``u_laneN.ram_read_data[0]`` against the partition's M4 obstruction, which covers the
+partition's full 62.64 um height, at y = 66.96 to 67.008 um, just above its north edge.
+
+``make giglio_pfc-final`` (8 threads): the finish report gives -102.5 ps WNS and -9,462.4 ps TNS
+(global route of trial 10: -157.9 ps and -8,909 ps). Its report stage took 526 s.
+
+``make giglio_pfc-eco`` (8 threads) on that layout:
+
+- shift step (``eco_shift.tcl``): the APB tree reached its registers 510.3 ps before the core
+  tree under ``scan_clk``; six ``HB4`` cells at its root brought that to -22.0 ps, and shift
+  hold in the session's own timing from -464.8 to -117.4 ps.
+- ``eco.tcl`` started at -417.1 ps of setup and -336.9 ps of hold in its own session (func,
+  both corners loaded): it sized up 57 of the 106 clock leaves, swapped 155 cells to LVT, sized
+  up five buffers and four data drivers for slew, and placed hold buffers in rounds of 3,732,
+  1,132, 142, 31, 7, 4 and 2 cells, then 103 for shift hold.
+- Its detailed route was running when the machine was replaced; no figure after the ECO route
+  exists.
+
+``signoff run signoff/giglio_pfc.toml -D variant=base -j 4`` on the finished base layout had
+reached these items when it stopped with the machine: equivalence, macros, LVS and power
+passed, and slack was OPEN with 29 of its 42 items passed. The rest of that run, and the clock
+insertion across the levels (``make clock-levels`` on that layout, 190,246 instances, no SPEF
+warning), left no figure.
+
+What the pass decided: the top's own trees route in under three hours on 8 threads, to the same
+four violations as the second pass, and the top's ECO now starts from -102.5 ps of setup in
+the finish report. The M4 spacing at the partitions' north edges needs a change in the top's
+access to ``ram_read_data[0]``, since the router leaves it every time.
+
+Rebuild on a new machine
+------------------------
+
+The work area was lost with the machine, so this session rebuilt both levels from a clean
+checkout with ``make``. Two changes went in ahead of the rebuild:
+
+- Scan (commit 8343dc1): a chain that starts on falling-edge flops now takes its first
+  rising-edge flop as its head, behind a lockup latch that is open while that flop's clock is
+  low. ``scan_in`` then reaches a rising-edge flop with a full shift period instead of half of
+  one, which flat timing missed by 1,215.8 ps at SS in the first pass.
+- Top floorplan: each descriptor macro stands one M4 track (48 nm) above its partition. The
+  macro's ``rd_out[0]`` pin lies 48 nm above the macro's edge, and so 48 nm above the
+  partition's M4 obstruction, where the kit's spacing table asks 72 nm next to wide metal.
+  That is the four violations that every top route has left at y = 66.96 um.
+
+Partition
+~~~~~~~~~
+
+``make giglio_pfc-partition`` (8 threads). The new chain order moved the placement, and global
+route stopped on overflow twice (GRT-0116):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - global route
+     - result
+   * - 60 rounds, M2 to M5 derated by 20%
+     - 25, 33, 15, 10, 8 and 6 congested tiles at rounds 10 to 60
+     - 9 overflows (8 on M4), stopped
+   * - 100 rounds
+     - 6, 4, 2, 3 and 2 tiles at rounds 60 to 100
+     - 6 overflows on M4, stopped; the router asked for 14% on M4
+   * - 100 rounds, M4 derated by 15% (commit aaa4e90)
+     - no overflow after 49 rounds
+     - routed
+
+The last two edges over capacity lay beside the M5 strap columns at x = 114.6 and 119.7 um,
+where each strap's via stack takes M4 tracks. The base route then took 55 min on 8 threads and
+ended with 0 violations after 12,908 in its first pass. The finish report gave -18.15 ps WNS
+and -294.0 ps TNS (fourth round: -36.9 ps and -190.6 ps).
+
+ECO, first round: 50 new, resized or moved cells; the route stopped on DRT-1231 at ``_01464_``
+in its first session, and the make target's second session ended with 0 violations. The finish
+report gives +7.21 ps WNS and 0 TNS. The LEF is identical to the base route's.
+
+Our own checks on this layout:
+
+- ``make pfc_channel-lane-skew``: request lanes +9.0 / -23.1 ps at SS and +10.9 / -8.5 ps at FF
+  against the window +6.8 / -27 ps; ``txc`` at 415.2 ps after ``core_clk`` at SS. The return
+  link's clock minus data spread is 37.0 ps at SS and 17.5 ps at FF (at most 40). Port
+  registers are -41.3 to -7.8 ps (``core_clk``) and +33.8 to +50.8 ps (capture flops) from their
+  clock's mean at SS.
+- ``make scan-shift-pfc_channel``: passes on all eight chains. Chain 0 holds 154 falling-edge
+  and 455 rising-edge flops behind one lockup, and a walking one leaves every chain after its
+  length.
+- ``make scan-shift-broken``: fails on all three bad copies, as it must, the bypassed lockup in
+  the chain trace.
+- ``make pfc_channel-views-check``: passes at SS and FF, 1,824 figures within 5 ps.
+
+``signoff run signoff/pfc_channel.toml -j 6`` on this layout::
+
+  SIGNOFF FAIL pfc_channel (not signed off): 25 passed; failed: clocks; open: slack,
+  electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - ``output_setup`` (pending)
+     - -2.2 ps SS, -2.6 ps TT, -4.1 ps FF (lane 28)
+     - the request lanes against ``txc``, as before
+   * - ``hold/shift``
+     - -61.2 ps SS, -37.1 ps TT, -23.6 ps FF
+     - chain 0's lockup opens on the core tree, and the capture flop behind it samples about
+       70 ps later on the return clock's tree
+   * - ``hold/shift``
+     - -7.8, -4.3 and -2.0 ps at SS
+     - the completion FIFO's read pointer into its synchronizer's first stages
+   * - ``hold/func/FF``
+     - -5.2 ps, 3 endpoints
+     - scan inputs of decompressor and queue registers
+   * - ``port_skew/rx_clk``
+     - 50.8 ps at SS (at most 46.9), 18 of 154 capture flops
+     - the capture flops span 33.8 to 50.8 ps after the return clock's mean, where the fourth
+       round's spanned 32.7 to 37.3 ps
+
+Every other item passes: DRC, LVS, routing (0 violations, 211,170 um), IR drop (0.41%), power
+(41.83 mW), equivalence, bench, coverage, mutants and gate simulation.
+
+Partition: a second leaf for the request lanes (probe, not taken)
+-----------------------------------------------------------------
+
+On the fourth round's final partition, all 49 request launch registers and ``txc``'s forward
+cell hang on one clock leaf (``txc_leaf``), whose registers stood in seven columns between
+x = 129.2 and 139.5 um and took their clock at 336.4 to 341.4 ps at SS, the western columns
+latest by their wire. The split of the lanes' delay on that database at SS: clock-to-output
+spread 5.5 ps (6.0 ps at FF), inverters 7.3 to 9.6 ps, reset gates 33.4 to 35.1 ps, and the wire
+to the port 0.9 to 3.3 ps.
+
+The probe gave the 24 registers clocked more than 2 ps after the earliest a second ``BUFx16f``
+leaf, fed from ``txc_leaf``'s input, in the partition's ECO script. The ECO route stopped on
+DRT-1231 at ``group_data[145]``'s scan input as before and its second session ended at 0
+violations; the finish report gave +6.70 ps. Lane skew became worse: +10.9 / -35.6 ps at SS and
++10.6 / -18.7 ps at FF (as built, +8.1 / -25.1 and +10.6 / -9.9). ``txc`` came 4.7 ps earlier
+(408.9 ps after ``core_clk`` at SS, against 413.6), because its forward cell hangs on
+``txc_leaf``, which lost half its load. The clone's 25 registers then took their clock at 330.5
+to 333.0 ps and ``txc_leaf``'s 27 at 333.3 to 335.6 ps. The lanes' span grew by 10.5 ps at SS
+and 8.8 ps at FF: the two leaves did not come out at one latency, and ``txc`` moved with one of
+them. A split leaf does not help while the forward cell shares one of its halves, so the ECO
+script was left as it was.
+
+Partition: forward paths and NOR2 lanes (probe, not built)
+----------------------------------------------------------
+
+A probe on the first-round ECO database of this rebuild, with ``flow/lane_skew.tcl``'s measure in
+sessions that edit the netlist after reading the SPEF, each corner in a session of its own (68
+variants). New nets carry no parasitics there, so each promising variant was measured again with
+a lumped load of 0.22 fF per um of pin span on every new net and on ``txc`` (the median of the
+lanes' own extracted nets). The baseline reproduces the lane-skew figures above exactly.
+
+Lanes and ``txc`` add independently: across 57 forward paths the latest lane is A less the
+forward path's early delay and the earliest is B less its late delay, within 0.1 ps, where A and
+B depend on the lanes alone. The lanes as built take 20.8 ps of the 33.8 ps window at SS before
+``txc`` is counted, and the ``HB2xp67`` forward cell takes 11.7 ps more through OCV, so no
+forward path alone centres both corners. Paths built from the lanes' own cell kinds (inverters
+and an ``AND2x4`` tied high) spread 34 to 44 ps at SS and fail on OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes; forward path
+     - SS latest / earliest
+     - FF latest / earliest
+     - margin, with the lumped load
+   * - as built; ``HB2xp67`` SLVT
+     - +9.0 / -23.1
+     - +10.9 / -8.5
+     - -4.1
+   * - as built; ``HB4xp67``, ``HB1xp67``, ``BUFx4`` SLVT
+     - +7.7 / -27.3
+     - +3.5 / -18.1
+     - -0.9
+   * - ``NOR2x2`` SLVT on ``QN`` and the inverted reset; as built
+     - -7.2 / -34.4
+     - +3.4 / -15.9
+     - -7.4
+   * - ``NOR2x2`` SLVT; ``HB4xp67`` and ``BUFx4`` SLVT
+     - +5.2 / -22.9
+     - +3.9 / -16.6
+     - +1.6 (+0.1)
+
+A NOR2 gate per lane, on the flop's ``QN`` and an inverted reset, drops the inverter and halves
+the lanes' spread at SS to 15.5 ps; with a two-stage SLVT forward path it is the only variant
+that fits both corners, by 1.6 ps without and 0.1 ps with the lumped wire load. That is within
+the probe's own uncertainty, so it was not built in this session. Building it changes
+``pfc_clock_forward`` to two cells, the lanes' gate, the link placement and the lane-skew
+script's port walk, and the SLVT gate library must be read at every corner. The TT corner,
+legality, routing and formal equivalence of the variant were not run.

@@ -98,6 +98,57 @@ foreach tap_pin [get_pins -of_objects [get_cells u_request_path.u_request_link/*
 set sync_input [sta::sta_to_db_pin [get_pins -of_objects [get_cells u_return_link.u_link_control.u_holding_sync/first_stage*] -filter "name == D"]]
 drive_loads holding_sync_delay [$db findMaster HB1xp67_ASAP7_75t_R] [list $sync_input]
 
+# Shift hold behind chain lockups
+# The lockup latch behind chain 0's head opens on the core tree, and the falling-edge capture
+# flop behind it samples some 70 ps later on the return clock's tree, so its scan input missed
+# hold in shift mode by 61 ps at SS and 24 ps at FF. Two HB4 delay cells in front of every
+# falling-edge flop that a lockup feeds cost only part of the 10 ns shift period.
+proc scan_inputs {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend found {*}[scan_inputs [[$inst findITerm Y] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+set lockup_delay [$db findMaster HB4xp67_ASAP7_75t_R]
+set index 0
+set lockups [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] scan_lockup_*]
+if {[llength $lockups] == 0} { error "eco.tcl: no scan lockup latch found" }
+foreach name $lockups {
+  foreach iterm [scan_inputs [[[$block findInst $name] findITerm Q] getNet]] {
+    if {![string match SDFL* [[[$iterm getInst] getMaster] getName]]} continue
+    puts "Lockup $name: two HB4 in front of [[$iterm getInst] getName]"
+    set delay [drive_loads lockup_hold_[incr index] $lockup_delay [list $iterm]]
+    drive_loads lockup_hold_[incr index] $lockup_delay [list [$delay findITerm A]]
+  }
+}
+
+# Shift hold on the read pointer synchronizer
+# The completion FIFO's read pointer reaches its synchronizer's first stages up to 8 ps early at
+# SS in shift mode. They take the same hold buffer as the link reset above.
+set index 0
+set sync_inputs [get_pins -of_objects [get_cells u_return_link.u_completion_fifo.u_read_sync/first_stage*] -filter "name == D"]
+puts "Read pointer synchronizer: hold buffers on [llength $sync_inputs] first stages"
+foreach pin $sync_inputs {
+  drive_loads read_sync_delay_[incr index] [$db findMaster HB1xp67_ASAP7_75t_R] [list [sta::sta_to_db_pin $pin]]
+}
+
+# Hold at scan inputs
+# Once routed, three scan inputs missed hold at FF by up to 5.2 ps. Every scan input that misses
+# takes a hold buffer, which costs the shift period only.
+set index 0
+foreach pin [get_pins -of_objects [all_registers -cells] -filter "name == SI"] {
+  if {[get_property $pin slack_min] >= 2.0} continue
+  puts "Scan input hold, [get_full_name $pin]: [get_property $pin slack_min] ps"
+  drive_loads scan_hold_[incr index] [$db findMaster HB1xp67_ASAP7_75t_R] [list [sta::sta_to_db_pin $pin]]
+}
+
 # Address branch leaves
 # An address branch's leaf can sit some 20 um from its registers, next to another entry's, so
 # their clock pins saw 62 to 74 ps at TT behind a BUFx16f. Every address register more than 15 um

@@ -331,6 +331,17 @@ the stage did not produce that figure.
      - \-
      - ``fifth_pass.rst``
 
+   * - ``giglio_pfc``
+     - fifth pass, macros one track above the partitions, cd9bc9e, rebuilt partition's base views
+     - global route
+     - -132.9
+     - -8,609
+     - -219.7 after the tree's repair
+     - 0
+     - \-
+     - \-
+     - ``fifth_pass.rst``
+
 ``signoff.csv`` holds the main figures of the last full sign-off run of each level, written by
 ``signoff run --record``, which the ``record`` check compares later runs with.
 

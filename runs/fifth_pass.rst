@@ -137,6 +137,37 @@ Our own checks on this layout:
 Every other item passes: DRC, LVS, routing (0 violations, 211,170 um), IR drop (0.41%), power
 (41.83 mW), equivalence, bench, coverage, mutants and gate simulation.
 
+Top
+~~~
+
+``make giglio_pfc-grt PARTITION_VIEWS=<copy>`` (6 threads), with the new floorplan, read the
+views of the rebuilt partition's base route (its LEF is identical to the ECO's; the Liberty
+views differ by the ECO's edits), so this run is not exactly what ``make`` gives from the ECO's
+views. Synthesis read the placed partition's views, which give the same netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth pass, trial 10
+     - fifth pass
+   * - core clock mean at SS, against 595 ps
+     - 666.6 ps
+     - 647.7 ps
+   * - setup after the tree's repair
+     - -153.2 ps
+     - -154.3 ps (``u_merge`` head 3, behind ``mc_ready``)
+   * - hold buffers after the tree, and the worst left
+     - 14,344, -191.2 ps
+     - 14,476, -219.7 ps (lane 3's descriptor macro ``wd_in[18]``)
+   * - global route
+     - no overflow, -157.9 ps WNS, -8,909 ps TNS
+     - no overflow, -132.9 ps WNS, -8,609 ps TNS
+
+The tree took 35 min of repair and 49 min of ``clock_balance.tcl``, and global route 13 min.
+Detailed routing was not started, since it takes about three hours and the session had less
+left; the four macro pins are therefore not yet shown to route clean.
+
 Partition: a second leaf for the request lanes (probe, not taken)
 -----------------------------------------------------------------
 

@@ -320,6 +320,16 @@ the stage did not produce that figure.
      - \-
      - ``fourth_pass.rst``
 
+   * - ``pfc_channel``
+     - fifth pass, rebuilt with chain 0's new head, first ECO round, aaa4e90
+     - sign-off, FAIL (rx port skew)
+     - +7.2 (lane outputs -2.2, pending)
+     - 0
+     - -5.2 FF, -61.2 in shift
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 49.8%
+     - ``fifth_pass.rst``
    * - ``giglio_pfc``
      - fifth pass, trial 10 routed and finished, cbe2f0f (work area lost with the machine)
      - detailed route (4 M4 violations) and finish; ECO and sign-off cut off

@@ -330,6 +330,16 @@ the stage did not produce that figure.
      - 0 router violations; drc and lvs pass
      - 49.8%
      - ``fifth_pass.rst``
+   * - ``pfc_channel``
+     - fifth pass, second ECO round with shift and scan hold steps, 55b89b3
+     - sign-off, OPEN (pending rows only)
+     - +9.9 (lane outputs -2.2, pending)
+     - 0
+     - +1.5 FF, +6.1 in shift
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 49.8%
+     - ``fifth_pass.rst``
    * - ``giglio_pfc``
      - fifth pass, trial 10 routed and finished, cbe2f0f (work area lost with the machine)
      - detailed route (4 M4 violations) and finish; ECO and sign-off cut off

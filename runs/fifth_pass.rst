@@ -137,6 +137,25 @@ Our own checks on this layout:
 Every other item passes: DRC, LVS, routing (0 violations, 211,170 um), IR drop (0.41%), power
 (41.83 mW), equivalence, bench, coverage, mutants and gate simulation.
 
+ECO, second round (commit 55b89b3): two ``HB4xp67`` in front of the capture flop that chain 0's
+lockup feeds, an ``HB1xp67`` on each of the read pointer synchronizer's four first stages, and
+one on each of three scan inputs that missed hold at FF (-5.2, -1.8 and -0.9 ps in the session);
+59 new, resized or moved cells. The route stopped on DRT-1231 at ``_01464_`` again, and the
+second session ended with 0 violations. The finish report gives +9.89 ps WNS and 0 TNS.
+Lane skew is unchanged (+9.0 / -23.1 ps at SS, +10.9 / -8.5 ps at FF), and
+``make scan-shift-pfc_channel`` passes on all eight chains.
+
+``signoff run signoff/pfc_channel.toml -j 12 --record`` on that layout::
+
+  SIGNOFF OPEN pfc_channel (not signed off): 25 passed; open: slack, clocks, electrical
+
+Every hold item now passes: worst +1.5 ps at FF and +3.9 ps at SS in func, +6.1 ps at SS in
+shift. What is left is the pending rows: the lanes' output setup against ``txc`` (-2.2 ps at
+SS, -2.6 ps at TT, -4.1 ps at FF), their port buffers, and the capture flops' port skew
+(50.9 ps at SS, at most 46.9). DRC, LVS, routing (0 violations), IR drop (0.41%), power
+(41.83 mW), equivalence, bench, coverage, mutants and gate simulation pass.
+``runs/signoff.csv`` now holds this run.
+
 Top
 ~~~
 

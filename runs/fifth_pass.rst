@@ -143,7 +143,8 @@ one on each of three scan inputs that missed hold at FF (-5.2, -1.8 and -0.9 ps 
 59 new, resized or moved cells. The route stopped on DRT-1231 at ``_01464_`` again, and the
 second session ended with 0 violations. The finish report gives +9.89 ps WNS and 0 TNS.
 Lane skew is unchanged (+9.0 / -23.1 ps at SS, +10.9 / -8.5 ps at FF), and
-``make scan-shift-pfc_channel`` passes on all eight chains.
+``make scan-shift-pfc_channel`` passes on all eight chains, and ``make pfc_channel-views-check``
+passes on this round's views at SS and FF (1,824 figures within 5 ps).
 
 ``signoff run signoff/pfc_channel.toml -j 12 --record`` on that layout::
 

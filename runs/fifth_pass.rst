@@ -188,6 +188,29 @@ The tree took 35 min of repair and 49 min of ``clock_balance.tcl``, and global r
 Detailed routing was not started, since it takes about three hours and the session had less
 left; the four macro pins are therefore not yet shown to route clean.
 
+Top: detailed route and finish of the rebuild (commit 558e9c1)
+--------------------------------------------------------------
+
+The next session found the rebuild's work area intact and went on from the global route above,
+with the copy of the partition's final (second ECO round) views (``make giglio_pfc-final
+PARTITION_VIEWS=<copy> FLOW_CORES=12``; the top's stamp matched the checkout, so no stage before
+detailed routing ran again).
+
+Detailed routing took 2 h 26 min on 12 threads at a peak of 30.0 GB. Its passes left 26,268,
+3,743, 2,962, 262 and 78 violations, then 6 and 3 in the guide-tile passes, and 0 after the
+first stubborn-tile pass. The four M4 spacing violations at the descriptor macros'
+``rd_out[0]`` are gone with the macros one track higher. The router's report after its fifth
+pass lists the six then left: five M1 to M4 spacing violations and a short beside the gated
+clock of an APB counter at x = 340 um, and one M2 spacing violation against an obstruction at
+x = 261.5 um; the later passes cleared them.
+
+The finish report (511 s) gives -73.18 ps WNS and -4,035.7 ps TNS (global route: -132.9 ps and
+-8,609 ps), in line with the 20 to 45 ps that detailed routing usually gains. The worst path is
+``mc_ready`` into ``u_merge`` head 0 and on to lane 0's FIFO count (the input arrives 420 ps
+after its reference register's clock, at 1,056 ps, and the head's ``OA211x2`` drives 143 ps of
+slew into its fan-out). The finish report's worst hold is -242.4 ps at lane 3's descriptor
+macro ``wd_in`` and -70.9 ps at an APB scan input, which the ECO stage mends.
+
 Partition: a second leaf for the request lanes (probe, not taken)
 -----------------------------------------------------------------
 

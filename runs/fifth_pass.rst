@@ -191,10 +191,16 @@ left; the four macro pins are therefore not yet shown to route clean.
 Top: detailed route and finish of the rebuild (commit 558e9c1)
 --------------------------------------------------------------
 
-The next session found the rebuild's work area intact and went on from the global route above,
-with the copy of the partition's final (second ECO round) views (``make giglio_pfc-final
-PARTITION_VIEWS=<copy> FLOW_CORES=12``; the top's stamp matched the checkout, so no stage before
-detailed routing ran again).
+The next session found the rebuild's work area intact and went on from the global route above
+(``make giglio_pfc-final PARTITION_VIEWS=<copy> FLOW_CORES=12``; the top's stamp matched the
+checkout, so no stage before detailed routing ran again). The copy it read had been taken after
+the partition's first ECO round, not its second: the LEF is the same, but the GDS and the three
+Liberty views are the first round's. A sign-off DRC run on the finished base layout
+(``--only drc``) showed it: ``gds/cells`` failed with "pfc_channel is not drawn as in its
+library", while the deck's own rules gave 0 violations on its 198 windows. The base GDS was then
+merged again (ORFS ``do-gds``) from a copy of the second round's views, which every later run
+below reads. The top's route, finish and ECO decisions were made with the first round's
+Liberty views; sign-off times the top with the second round's.
 
 Detailed routing took 2 h 26 min on 12 threads at a peak of 30.0 GB. Its passes left 26,268,
 3,743, 2,962, 262 and 78 violations, then 6 and 3 in the guide-tile passes, and 0 after the
@@ -210,6 +216,64 @@ The finish report (511 s) gives -73.18 ps WNS and -4,035.7 ps TNS (global route:
 after its reference register's clock, at 1,056 ps, and the head's ``OA211x2`` drives 143 ps of
 slew into its fan-out). The finish report's worst hold is -242.4 ps at lane 3's descriptor
 macro ``wd_in`` and -70.9 ps at an APB scan input, which the ECO stage mends.
+
+Top: sign-off of the routed base layout, before the ECO
+-------------------------------------------------------
+
+``signoff run signoff/giglio_pfc.toml -D variant=base`` on the finished base layout, with the
+partition's second-round views, in two runs of its own (``--only``, so neither is a sign-off):
+
+- ``--only drc -j 3`` (before the GDS was merged again, see above): the deck ran 258 rules on 198
+  of the die's 988 windows in 3,645 s and found 0 violations; 119,278 markers lie in the 18
+  rules that stock blocks break too. ``gds/cells`` failed on the partition's first-round GDS.
+- ``--only placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,
+  electrical,levels -j 3``: placement, macros, grid, LVS, power, IR drop, corners and
+  parasitics pass; antenna is not applicable in this kit.
+
+  - routing: every item passes, so the pending row ``giglio_pfc:routing`` (the four M4 spacing
+    violations) is removed.
+  - slack: 29 of 42 items pass. Setup -91.2 ps at SS (``mc_ready`` into lane 0's FIFO count,
+    229 endpoints); the request lanes at the top's pins -94.0 ps at SS, -65.7 ps at TT and
+    -50.2 ps at FF (``ch1_tx_lane[28]``, 196 of 921 outputs); hold -242.4 ps at SS, -203.5 ps
+    at TT and -185.7 ps at FF at lane 3's descriptor macro ``wd_in`` (2,276 endpoints at FF);
+    shift hold -479.3 ps at SS (APB registers into the core's synchronizers, 1,484 endpoints)
+    and ``apb_prdata`` output hold -84.9 ps in shift.
+  - clocks: 10 of 13 items pass. 44 of 956 ``core_clk`` port registers stand up to 76.1 ps from
+    their clock's mean at SS (at most 46.9; mean 609.3 ps), and 297 clock pins exceed 60 ps of
+    slew at TT (worst 234.8 ps at lane 3's FIFO ``read_select``).
+  - electrical: 21 pins over 320 ps of slew at SS, worst 363.5 ps.
+  - levels: the partition's sign-off is OPEN.
+
+These are the figures the ECO stage starts from; the hold, shift hold and clock slew misses are
+what it is written to mend.
+
+Top: ECO of the rebuild
+-----------------------
+
+``make giglio_pfc-eco PARTITION_VIEWS=<copy> FLOW_CORES=12`` on that layout (the first-round
+partition views, see above):
+
+- shift step (``eco_shift.tcl``): the APB tree reached its 803 registers 540.0 ps before the
+  core tree's 14,855 under ``scan_clk``; six ``HB4xp67`` cells on the APB clock mux's scan input
+  brought that to 35.9 ps, and shift hold in the session's own timing from -479.3 to -101.3 ps.
+- ``eco.tcl`` (func, both corners in one session): 52 of 108 clock leaves sized up, 112 cells to
+  LVT, 6 buffers sized up, second drivers on two data nets for slew, and hold delay cells in
+  rounds of 3,250, 1,330, 239, 62, 35, 35 and 5, then 90 for shift hold: 5,144 new, resized or
+  moved cells and 8,457 nets routed again. With both corners loaded, ``txc`` takes a mix of
+  their latencies, so the session's own setup figure (-423.8 ps at ``ch0_tx_lane[28]``) is not
+  sign-off's; the script leaves the link nets alone.
+- Its detailed route stopped on a pin without an access point (DRT-1231) in each of its first
+  three sessions, each time on a register that no edit moved: the ``SE`` pins of
+  ``u_merge.g_lane[0].u_fifo.g_entry[0].data[87]`` and
+  ``u_registers.g_counter[0].u_high.value[22]`` in the first pass of the first session, then
+  ``u_merge.g_samples[1].g_gate[5].samples_inverted[5]/SE`` and
+  ``u_merge.g_lane[2].u_fifo.g_entry[4].data[153]/SI`` at 60% of the third pass of the second
+  and third sessions (about 20 minutes into each route). Each session took the named nets'
+  wires out, and the next stop came on another register. The stops come late in the route,
+  where the router widens its regions and rips up nets that kept their base wiring; a register
+  whose neighbour was placed or resized may then find its old access points blocked. Taking out
+  the wires of the nets on the registers beside each placed cell, ahead of the route, is the
+  change this points to; it has not been run.
 
 Partition: a second leaf for the request lanes (probe, not taken)
 -----------------------------------------------------------------

@@ -273,7 +273,11 @@ partition views, see above):
   where the router widens its regions and rips up nets that kept their base wiring; a register
   whose neighbour was placed or resized may then find its old access points blocked. Taking out
   the wires of the nets on the registers beside each placed cell, ahead of the route, is the
-  change this points to; it has not been run.
+  change this points to; it has not been written or run.
+- The fourth and last session stopped the same way, at 60% of the third pass, on
+  ``u_registers.stride_inverted[53]/D`` and the ``SE`` pins of two APB synchronizer registers,
+  and ``make`` ended with "ECO: route stopped in all 4 sessions". No ECO database exists, and
+  the top's full sign-off on an ECO layout has not been run.
 
 Partition: a second leaf for the request lanes (probe, not taken)
 -----------------------------------------------------------------

@@ -273,11 +273,20 @@ partition views, see above):
   where the router widens its regions and rips up nets that kept their base wiring; a register
   whose neighbour was placed or resized may then find its old access points blocked. Taking out
   the wires of the nets on the registers beside each placed cell, ahead of the route, is the
-  change this points to; it has not been written or run.
+  change this pointed to (tried below).
 - The fourth and last session stopped the same way, at 60% of the third pass, on
   ``u_registers.stride_inverted[53]/D`` and the ``SE`` pins of two APB synchronizer registers,
   and ``make`` ended with "ECO: route stopped in all 4 sessions". No ECO database exists, and
   the top's full sign-off on an ECO layout has not been run.
+- A trial of that change (not kept): the ECO route also took out the wires of the signal nets
+  on every register in the same row within two sites of a changed cell (1,093 registers,
+  11,306 nets routed again in all), with the second-round partition views, on 14 threads. Its
+  first session stopped in the first pass on ``u_registers.g_counter[0].u_high.value[22]/SE``
+  as before, and its second at 60% of the third pass on
+  ``u_merge.g_samples[1].g_gate[5].samples_inverted[5]/SE`` as before (first pass 14,795
+  violations, second 3,676). The same pins stop the route with and without their neighbours'
+  nets taken out, so the cause is not the neighbours' wiring; the trial was stopped in its
+  third session for the end of the working session.
 
 Partition: a second leaf for the request lanes (probe, not taken)
 -----------------------------------------------------------------

@@ -284,8 +284,8 @@ partition views, see above):
   first session stopped in the first pass on ``u_registers.g_counter[0].u_high.value[22]/SE``
   as before, and its second at 60% of the third pass on
   ``u_merge.g_samples[1].g_gate[5].samples_inverted[5]/SE`` as before (first pass 14,795
-  violations, second 3,676). The same pins stop the route with and without their neighbours'
-  nets taken out, so the cause is not the neighbours' wiring; the trial was stopped in its
+  violations, second 3,676). Whether those two registers were among the 1,093 was not
+  checked. The change did not clear the stops, so it was not kept; the trial was stopped in its
   third session for the end of the working session.
 
 Partition: a second leaf for the request lanes (probe, not taken)

@@ -46,8 +46,10 @@ proc eco_place {before} {
 }
 
 # Only the nets of new, resized and moved cells lose their wires, with the signal nets that the
-# base route's report names, so that every other net keeps the routing that was timed. The
-# incremental global route must have been started before the edits.
+# base route's report names, so that every other net keeps the routing that was timed. With
+# SCOPE signal, every signal net loses its wires and is routed again along its guides, and only
+# clock nets that no edit touched keep theirs. The incremental global route must have been
+# started before the edits.
 #
 # Detailed routing can stop with DRT-1231 (a pin without an access point) on a net that no edit
 # touched. Such a net loses its wires too and routing starts again, in the same session up to
@@ -56,7 +58,7 @@ proc eco_place {before} {
 # incremental global route, so that they get guides of their own. Retried in their sessions, the
 # top's route went from 1,758 to 13,509 violations over three attempts, and the partition's
 # stalled at 834 on its third; both levels now pass no retries.
-proc eco_route {before base_drc_report drc_report {retries 3} {blocked_file ""}} {
+proc eco_route {before base_drc_report drc_report {retries 3} {blocked_file ""} {scope changed}} {
   set block [ord::get_db_block]
   set changed {}
   foreach inst [$block getInsts] {
@@ -95,6 +97,20 @@ proc eco_route {before base_drc_report drc_report {retries 3} {blocked_file ""}}
       dict set rerouted $net 1
     }
     close $file
+  }
+  if {$scope eq "signal"} {
+    set kept 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted $net]} continue
+      if {[$net getSigType] eq "CLOCK"} {
+        incr kept
+        continue
+      }
+      dict set rerouted $net 1
+    }
+    puts "ECO: every signal net routed again, $kept clock nets that no edit touched keep their wires"
+  } elseif {$scope ne "changed"} {
+    utl::error FLW 948 "eco_route scope $scope is neither changed nor signal"
   }
   dict for {net unused} $rerouted {
     if {[$net getWire] ne "NULL"} {

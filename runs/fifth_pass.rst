@@ -226,6 +226,10 @@ partition's second-round views, in two runs of its own (``--only``, so neither i
 - ``--only drc -j 3`` (before the GDS was merged again, see above): the deck ran 258 rules on 198
   of the die's 988 windows in 3,645 s and found 0 violations; 119,278 markers lie in the 18
   rules that stock blocks break too. ``gds/cells`` failed on the partition's first-round GDS.
+- ``--only drc -j 3`` again, on the GDS merged with the second-round partition GDS (next
+  working session, same layout): PASS, 3 of 3 items in 3,601 s; the deck found 0 violations on
+  198 of the 988 windows, with 119,268 markers in the 18 rules that stock blocks break too, and
+  the descriptor macros read as black boxes with their LEF pins.
 - ``--only placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,
   electrical,levels -j 3``: placement, macros, grid, LVS, power, IR drop, corners and
   parasitics pass; antenna is not applicable in this kit.
@@ -287,6 +291,33 @@ partition views, see above):
   violations, second 3,676). Whether those two registers were among the 1,093 was not
   checked. The change did not clear the stops, so it was not kept; the trial was stopped in its
   third session for the end of the working session.
+
+Top: what the ECO's DRT-1231 stops are not (probe)
+----------------------------------------------------
+
+A copy of ``eco.tcl`` that stops after ``eco_place`` and ``partition_access.tcl`` wrote the
+placed ECO database (5,144 changed cells, second-round partition views, 8 threads) and then ran
+``pin_access`` on it, with the base database's preferred access points recorded before the
+edits:
+
+- 243,495 pins carry a preferred access point in the routed base database. After the edits,
+  ``pin_access`` gives another one to 79 of them, all on cells that the ECO resized (the clock
+  leaves and buffers that it sizes up). No untouched cell's pin lost or moved its access point,
+  so the stops do not come from access points that new neighbours block.
+- The seven pins that stopped the route (``D``, ``SE`` and ``SI`` of ``SDFHx1`` registers, each
+  pin with an M2 shape) sit on cells that no edit touched, on nets that no edit touched. Five of
+  the seven have a new delay cell beside them: two one site away in the same row, three in the
+  row above or below, across their width. The other two have no changed cell within 216 nm.
+- In the router (OpenROAD 26Q2), DRT-1231 is raised while a region of the search and repair
+  passes collects a net's pins from the wires' ends that lie on a pin shape, when none of that
+  pin's access points falls inside the region. A net keeps its base wiring there until a
+  violation nearby rips it up, so each session found one to three more pins.
+
+From this, ``eco_route`` gained a scope in which every signal net loses its wires and is routed
+again along its guides, with the guides of the nets that no edit touched kept from the base
+global route; the clock nets that no edit touched keep the wiring that the tree was timed with
+(2,310 of them). The top's ECO uses it (``flow/giglio_pfc/eco.tcl``); the partition's ECO keeps
+routing only its changed nets.
 
 Partition: a second leaf for the request lanes (probe, not taken)
 -----------------------------------------------------------------

@@ -226,8 +226,14 @@ eco_place $before
 source $::env(PRE_DETAIL_ROUTE_TCL)
 # Each attempt is a session of its own (see eco_route): the make target runs this script again
 # while it leaves eco_route_restart behind.
+# Routing only the changed nets stopped with DRT-1231 in each of four sessions, on the D, SE and
+# SI pins of scan registers that no edit touched (each of those pins has an M2 shape), one to
+# three new pins a session; five of the seven had a new delay cell beside them or in the row
+# above or below, and no pin of an untouched cell had lost or moved its access point.
+# Every signal net is therefore routed again along its guides, and the clock nets that no edit
+# touched keep the wiring that the tree was timed with.
 file delete $::env(ECO_RESULTS)/eco_route_restart
-if {[catch {eco_route $before $::env(ECO_BASE_REPORTS)/5_route_drc.rpt $::env(ECO_RESULTS)/5_route_drc.rpt 0 $::env(ECO_RESULTS)/eco_blocked_nets.txt} message]} {
+if {[catch {eco_route $before $::env(ECO_BASE_REPORTS)/5_route_drc.rpt $::env(ECO_RESULTS)/5_route_drc.rpt 0 $::env(ECO_RESULTS)/eco_blocked_nets.txt signal} message]} {
   if {[info exists ::eco_route_blocked]} {
     close [open $::env(ECO_RESULTS)/eco_route_restart w]
   }

@@ -319,6 +319,61 @@ global route; the clock nets that no edit touched keep the wiring that the tree 
 (2,310 of them). The top's ECO uses it (``flow/giglio_pfc/eco.tcl``); the partition's ECO keeps
 routing only its changed nets.
 
+Top: ECO with every signal net routed again (commit e926ac7)
+-----------------------------------------------------------
+
+``make giglio_pfc-eco PARTITION_VIEWS=<copy of the second-round views> FLOW_CORES=12`` on the
+routed base layout. The top's stamp matched the checkout, so no earlier stage ran again; the
+base GDS was merged once more (16 s) from the same views.
+
+- The shift step and ``eco.tcl``'s edits came out as in the last run, cell for cell: six
+  ``HB4xp67`` on the APB clock mux's scan input, 52 of 108 clock leaves sized up, 112 cells to
+  LVT, 6 buffers sized up, two data-slew drivers and hold rounds of 3,250, 1,330, 239, 62, 35,
+  35 and 5 delay cells with 90 more for shift hold: 5,144 changed cells.
+- ``eco_route`` with the scope ``signal``: 74,796 nets routed again, and 2,310 clock nets that
+  no edit touched kept their wires.
+- Detailed route: one session, 2 h 08 min on 12 threads, peak 31.8 GB. Violations went
+  29,569, 5,182, 4,466, 203, 45, 9, 4, 4, 1, 1, 1, 0. No DRT-1231 stop.
+- Fill (134,546 filler cells), ``global_connect``, ``check_placement`` and ``write_db`` of
+  ``6_1_fill.odb`` ran, and then the session ended with "invalid command name ')'" at the
+  script's last line, so ``make`` stopped before its last two steps. ``eco.tcl`` had been
+  edited (a comment above the route call) while the session ran, and OpenROAD reads a sourced
+  script as it goes. A session on the written database found every net of two or more pins
+  wired, 134,546 fillers, no supply pin unconnected and a clean ``check_placement``. The two
+  remaining steps of the target, the copy of ``6_1_fill.sdc`` and ``do-6_report do-gds`` of
+  the variant ``eco``, were run by hand, as ``make -n`` prints them. A clean run of the target
+  has not been made since.
+- Finish report: -78.64 ps WNS, -1,985.1 ps TNS (base: -73.18 ps, -4,035.7 ps); worst hold
+  -8.79 ps. 19 pins over 320 ps of slew, worst 365.1 ps at lane 3's FIFO ``read_select``
+  clock pins behind ``clock_balance_86``, one of ``clock_balance.tcl``'s delay cells, which
+  drives them directly; the ECO's leaf step sizes only buffers and clock gates.
+
+Own checks on the ECO layout (same working session):
+
+- ``make final-layout``: both levels pass; the top 68.5% utilization without fill, channels
+  5.04 um, no SLVT cell, 1,370,867 routed shapes with none in the keep-out.
+- ``make scan-shift-giglio_pfc``: SCAN PASS, 40 chains, 35,165 flops, 609 to 1,957 long, 0
+  mismatches and 0 unknown bits.
+- ``make giglio_pfc-views``: slow, typical and fast views written, each in a session of its own.
+- ``make flat-timing`` (func and shift, SS and FF, both levels' final netlists and SPEF, no
+  SPEF warning and no unannotated net):
+
+  - func SS: setup -103.8 ps (TNS -12,772.7 ps), hold -4.8 ps; func FF: setup -27.8 ps, hold
+    -7.4 ps (first pass: -1,074.2 / -336.6 ps and -223.9 / -286.8 ps).
+  - request lanes at the top's pins: setup -53.0 to -54.0 ps at SS and -27.2 to -27.8 ps at FF
+    on all four links, hold +42.9 ps and +37.1 ps; return lanes +452.9 ps setup and +10.3 ps
+    hold at SS.
+  - shift: setup met; hold -402.2 ps at SS and -263.0 ps at FF, from partition 0's
+    ``u_emit_queue.read_slot[4]`` into the top's ``u_lane0.read_notice_slot[4]``, and -263.6 ps
+    at SS across partition 1's edge; partitions 2 and 3 meet it. Sign-off times the top through
+    the partition's views, which are written in func mode, and does not see these paths.
+
+- ``make clock-levels``: ``core_clk`` over both levels 415.5 to 788.6 ps at SS, mean 622.7 ps
+  (plan 595 +-25 ps; base layout 647.7 ps at placement parasitics), 7,768 sinks outside 545 to
+  645 ps; each partition's ``rx_clk`` 379.7 to 453.4 ps against 310 to 390 ps; port registers:
+  the top's 6,748 ``core_clk`` port registers -73.1 to +155.7 ps from the mean at SS, the
+  capture flops +39.7 to +56.9 ps.
+
 Partition: a second leaf for the request lanes (probe, not taken)
 -----------------------------------------------------------------
 

@@ -374,6 +374,35 @@ Own checks on the ECO layout (same working session):
   the top's 6,748 ``core_clk`` port registers -73.1 to +155.7 ps from the mean at SS, the
   capture flops +39.7 to +56.9 ps.
 
+Top: sign-off of the ECO layout
+-------------------------------
+
+``signoff run signoff/giglio_pfc.toml -j 6 --record`` (variant ``eco``, the partition's second
+ECO round), 2,862 s for its longest check (drc): SIGNOFF OPEN, 25 passed; open: slack, clocks,
+electrical and levels, each of them a row of ``signoff/pending``; no check failed.
+``runs/signoff.csv`` holds this run's figures (power 211.77 mW, 599,598 um of wire, 51,015
+cells at synthesis).
+
+- Pass: lock, size, placement, design, structure, grid, crossings, parasitics, corners,
+  coverage, equivalence, macros, LVS, bench, routing, power, IR drop (0.56% on VDD, 0.85% on
+  VSS, ideal supplies on the 145 M7 pin shapes of each rail), exceptions, constrained, sdc,
+  gatesim, rtl, mutants, drc and goals. drc: 0 violations on 198 of the 988 windows, 119,106
+  markers in the 18 rules that stock blocks break too, and ``gds/cells`` passes with the
+  partition's second-round GDS. Antenna is not applicable in this kit.
+- slack, 32 of 42 items: setup -95.8 ps at SS (``mc_ready`` into a sample gate's enable, 82
+  endpoints; before the ECO -91.2 ps and 229); request lanes at the top's pins -94.4 ps at SS,
+  -66.0 ps at TT and -50.4 ps at FF (``ch1_tx_lane[28]``, 196 of 921); hold -4.8 ps at SS
+  (6 endpoints), -1.6 ps at TT (2) and -7.4 ps at FF (30), against -242.4 and -185.7 ps
+  (2,276) before the ECO; shift hold -46.8 ps at SS (94), -19.8 ps at TT (66) and -46.9 ps at
+  FF (214), against -479.3 ps. ``apb_prdata``'s output hold in shift passes now.
+- clocks, 10 of 13 items: 264 of 15,658 clock pins over 60 ps of slew at TT (297 before), worst
+  236.4 ps at lane 3's FIFO ``read_select``; 39 of 956 ``core_clk`` port registers up to
+  76.7 ps from the mean of 610.7 ps at SS (at most 46.9).
+- electrical: 19 pins over 320 ps of slew at SS, worst 365.1 ps at the same registers.
+- levels: the partition's sign-off is OPEN.
+- ``make bench-figures`` on this run's report: 68.23 GB/s (at least 64.8) and 14.4 cycles (at
+  most 21): pass.
+
 Partition: a second leaf for the request lanes (probe, not taken)
 -----------------------------------------------------------------
 

@@ -365,7 +365,9 @@ Own checks on the ECO layout (same working session):
     hold at SS.
   - shift: setup met; hold -402.2 ps at SS and -263.0 ps at FF, from partition 0's
     ``u_emit_queue.read_slot[4]`` into the top's ``u_lane0.read_notice_slot[4]``, and -263.6 ps
-    at SS across partition 1's edge; partitions 2 and 3 meet it. Sign-off times the top through
+    at SS across partition 1's edge; partitions 2 and 3 meet it. Under ``scan_clk`` the top's
+    register is clocked at 1,063.4 ps and partition 0's at 512.0 ps at SS
+    (``build/levels/flat_shift_slow_boundary.txt``). Sign-off times the top through
     the partition's views, which are written in func mode, and does not see these paths.
 
 - ``make clock-levels``: ``core_clk`` over both levels 415.5 to 788.6 ps at SS, mean 622.7 ps

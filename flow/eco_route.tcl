@@ -157,3 +157,21 @@ proc eco_route {before base_drc_report drc_report {retries 3} {blocked_file ""} 
     error "detailed route stopped on DRT-1231 at [join [lmap net $blocked {$net getName}] {, }], written to $blocked_file for the next session"
   }
 }
+
+# The ECO's route, then fill, supply connections and the placement check, written as the fill
+# stage into RESULTS. Each attempt is a session of its own: a stop on a pin without an access
+# point leaves its nets in RESULTS/eco_blocked_nets.txt and the file RESULTS/eco_route_restart,
+# and the make target then runs the level's script again.
+proc eco_finish {before base_drc_report results {scope changed}} {
+  file delete $results/eco_route_restart
+  if {[catch {eco_route $before $base_drc_report $results/5_route_drc.rpt 0 $results/eco_blocked_nets.txt $scope} message]} {
+    if {[info exists ::eco_route_blocked]} {
+      close [open $results/eco_route_restart w]
+    }
+    error $message
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $results/6_1_fill.odb
+}

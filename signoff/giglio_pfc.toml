@@ -6,9 +6,9 @@ patience = 3
 
 [vars]
 stage = "6_final"
-variant = "eco"
+variant = "eco2"
 flow = "build/flow"
-partition = "build/flow/results/asap7/pfc_channel/eco"
+partition = "build/flow/results/asap7/pfc_channel/eco2"
 slow_view = "pfc_channel_slow"
 typical_view = "pfc_channel_typical"
 fast_view = "pfc_channel_fast"

@@ -147,7 +147,7 @@ foreach line [split $slew_report "\n"] {
     }
   }
   if {[llength $far] == 0} continue
-  set cell [odb::dbInst_create $block $slew_buffer eco_slew_[incr ::eco_cells]]
+  set cell [odb::dbInst_create $block $slew_buffer [eco_name eco_slew]]
   set output [odb::dbNet_create $block [$cell getName]_net]
   set x 0
   set y 0
@@ -165,57 +165,9 @@ foreach line [split $slew_report "\n"] {
   puts "Data slew: [$net getName], second driver for [llength $far] loads"
 }
 
-# Hold
-# Delay cells go in front of every endpoint that misses hold by rounds, one cell per endpoint
-# and round, and only where setup at SS keeps 15 ps after twice the cell's FF delay. New nets
-# carry no parasitics in this session, so each round is timed again before the next.
-set hold_margin 5.0
-set added {}
-set blocked {}
-for {set round 1} {$round <= 8} {incr round} {
-  set count 0
-  foreach {iterm slack} [hold_misses $hold_margin] {
-    if {[[$iterm getNet] getSigType] eq "CLOCK" || [link_net [$iterm getNet]]} continue
-    set master [hold_cell [expr {$hold_margin - $slack}] [setup_slack $iterm]]
-    if {$master eq ""} {
-      dict set blocked [$iterm getName] $slack
-      continue
-    }
-    insert_before $iterm $master eco_hold
-    dict incr added [$iterm getName] [dict get $::hold_cells $master]
-    incr count
-  }
-  puts "Hold round $round: $count delay cells"
-  if {$count == 0} break
-}
-
-# Shift mode's own misses
-# Only what the function mode cells above have not already given is added, by the same rule.
-set shift_cells 0
-dict for {name need} $shift_needs {
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL"} {
-    utl::error FLW 943 "shift plan names $name, which is not in the database"
-  }
-  if {[link_net [$iterm getNet]]} continue
-  if {[dict exists $added $name]} {
-    set need [expr {$need - [dict get $added $name]}]
-  }
-  while {$need > 0.0} {
-    set master [hold_cell $need [setup_slack $iterm]]
-    if {$master eq ""} {
-      dict set blocked $name shift
-      break
-    }
-    insert_before $iterm $master eco_hold
-    set need [expr {$need - [dict get $::hold_cells $master]}]
-    incr shift_cells
-  }
-}
-puts "Shift hold: $shift_cells delay cells"
-dict for {name slack} $blocked {
-  puts "Hold: $name left at $slack, setup has no room"
-}
+# Hold, in function mode and then the shift plan's own misses (see eco_edits.tcl)
+set hold [hold_rounds 5.0]
+shift_hold $shift_needs [dict get $hold added] [dict get $hold blocked]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
@@ -224,23 +176,11 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -forma
 # Placement and routing of the changes
 eco_place $before
 source $::env(PRE_DETAIL_ROUTE_TCL)
-# Each attempt is a session of its own (see eco_route): the make target runs this script again
-# while it leaves eco_route_restart behind.
+# Each attempt is a session of its own (see eco_finish).
 # Routing only the changed nets stopped with DRT-1231 in each of four sessions, on the D, SE and
 # SI pins of scan registers that no edit touched (each of those pins has an M2 shape), one to
 # three new pins a session; five of the seven had a new delay cell beside them or in the row
 # above or below, and no pin of an untouched cell had lost or moved its access point.
 # Every signal net is therefore routed again along its guides, and the clock nets that no edit
 # touched keep the wiring that the tree was timed with.
-file delete $::env(ECO_RESULTS)/eco_route_restart
-if {[catch {eco_route $before $::env(ECO_BASE_REPORTS)/5_route_drc.rpt $::env(ECO_RESULTS)/5_route_drc.rpt 0 $::env(ECO_RESULTS)/eco_blocked_nets.txt signal} message]} {
-  if {[info exists ::eco_route_blocked]} {
-    close [open $::env(ECO_RESULTS)/eco_route_restart w]
-  }
-  error $message
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(ECO_RESULTS)/6_1_fill.odb
+eco_finish $before $::env(ECO_BASE_REPORTS)/5_route_drc.rpt $::env(ECO_RESULTS) signal

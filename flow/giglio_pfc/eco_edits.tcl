@@ -57,6 +57,18 @@ proc mux_scan_input {mux} {
   utl::error FLW 940 "scan_clk does not reach $mux"
 }
 
+# The net that a clock mux's cells drive out of the mux
+proc mux_output {mux} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $mux/* [$inst getName]]} continue
+    set net [output_net $inst]
+    foreach load [$net getITerms] {
+      if {![string match $mux/* [[$load getInst] getName]]} { return $net }
+    }
+  }
+  utl::error FLW 941 "no clock leaves $mux"
+}
+
 # Register clock pins below a clock net, through buffers and clock gates
 proc tree_sinks {net} {
   set sinks {}
@@ -94,12 +106,22 @@ proc mean_arrival {iterms} {
   expr {$sum / $count}
 }
 
+# A name for a new cell, PREFIX_N, that neither a cell nor a net of the database (NAME_net) has
+# taken yet: a second round runs on a database that already holds the first round's cells.
+set ::eco_cells 0
+proc eco_name {prefix} {
+  set block [ord::get_db_block]
+  while {1} {
+    set name ${prefix}_[incr ::eco_cells]
+    if {[$block findInst $name] eq "NULL" && [$block findNet ${name}_net] eq "NULL"} { return $name }
+  }
+}
+
 # A new cell of the master between a load pin and its net, placed at the pin. The new cell's
 # input takes the old net.
-set ::eco_cells 0
 proc insert_before {iterm master prefix} {
   set block [ord::get_db_block]
-  set name ${prefix}_[incr ::eco_cells]
+  set name [eco_name $prefix]
   set net [$iterm getNet]
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block ${name}_net]
@@ -159,4 +181,92 @@ proc hold_misses {margin} {
 # Setup slack at a pin in ps, the worst of every corner
 proc setup_slack {iterm} {
   get_property [sta_pin $iterm] slack_max
+}
+
+# Shift hold plan
+# Each endpoint that still misses hold in shift gets a delay need in FF ps, written to the plan
+# as a hold line; the needs are returned. A miss at SS needs half as much at FF, since the cells
+# take about twice as long there.
+proc write_shift_needs {plan {margin 5.0}} {
+  set needs {}
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} continue
+      set need [expr {$margin - [get_property $path slack]}]
+      if {$corner eq "slow"} {
+        set need [expr {$need / 2.0}]
+      }
+      set name [$iterm getName]
+      if {![dict exists $needs $name] || [dict get $needs $name] < $need} {
+        dict set needs $name $need
+      }
+    }
+  }
+  dict for {name need} $needs {
+    puts $plan [format "hold %s %.1f" $name $need]
+  }
+  return $needs
+}
+
+# Hold in function mode
+# Delay cells go in front of every endpoint that misses hold by rounds, one cell per endpoint
+# and round, and only where setup at SS keeps 15 ps after twice the cell's FF delay. New nets
+# carry no parasitics in the session, so each round is timed again before the next. Returns a
+# dict: added, the FF delay given to each pin, and blocked, the pins that setup left as they were.
+proc hold_rounds {margin} {
+  set added {}
+  set blocked {}
+  for {set round 1} {$round <= 8} {incr round} {
+    set count 0
+    foreach {iterm slack} [hold_misses $margin] {
+      if {[$iterm getNet] eq "NULL"} {
+        utl::warn FLW 951 "hold endpoint [$iterm getName] has no net in the database"
+        continue
+      }
+      if {[[$iterm getNet] getSigType] eq "CLOCK" || [link_net [$iterm getNet]]} continue
+      set master [hold_cell [expr {$margin - $slack}] [setup_slack $iterm]]
+      if {$master eq ""} {
+        dict set blocked [$iterm getName] $slack
+        continue
+      }
+      insert_before $iterm $master eco_hold
+      dict incr added [$iterm getName] [dict get $::hold_cells $master]
+      incr count
+    }
+    puts "Hold round $round: $count delay cells"
+    if {$count == 0} break
+  }
+  dict create added $added blocked $blocked
+}
+
+# Shift mode's own misses, from a plan's needs
+# Only what the function mode cells have not already given is added, by the same rule.
+proc shift_hold {needs added blocked} {
+  set block [ord::get_db_block]
+  set cells 0
+  dict for {name need} $needs {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 943 "shift plan names $name, which is not in the database"
+    }
+    if {[link_net [$iterm getNet]]} continue
+    if {[dict exists $added $name]} {
+      set need [expr {$need - [dict get $added $name]}]
+    }
+    while {$need > 0.0} {
+      set master [hold_cell $need [setup_slack $iterm]]
+      if {$master eq ""} {
+        dict set blocked $name shift
+        break
+      }
+      insert_before $iterm $master eco_hold
+      set need [expr {$need - [dict get $::hold_cells $master]}]
+      incr cells
+    }
+  }
+  puts "Shift hold: $cells delay cells"
+  dict for {name slack} $blocked {
+    puts "Hold: $name left at $slack, setup has no room"
+  }
 }

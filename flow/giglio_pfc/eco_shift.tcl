@@ -11,17 +11,6 @@ report_worst_slack -min -digits 1
 # the APB registers into core synchronizers missed hold by up to 400 ps. Delay cells on the APB
 # clock mux's scan input bring that tree to the core tree's mean. Function mode never passes
 # this input.
-proc mux_output {mux} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $mux/* [$inst getName]]} continue
-    set net [output_net $inst]
-    foreach load [$net getITerms] {
-      if {![string match $mux/* [[$load getInst] getName]]} { return $net }
-    }
-  }
-  utl::error FLW 941 "no clock leaves $mux"
-}
-
 set apb_sinks [tree_sinks [mux_output u_apb_clock_mux]]
 set core_sinks [tree_sinks [mux_output u_core_clock_mux]]
 set scan_input [mux_scan_input u_apb_clock_mux]
@@ -42,28 +31,8 @@ while {$gap > $step / 2.0 && $delay_cells < 16} {
 report_worst_slack -min -digits 1
 
 # Shift hold plan
-# Each endpoint that still misses hold in shift gets a delay need in FF ps. A miss at SS needs
-# half as much at FF, since the cells take about twice as long there.
 set plan [open $::env(ECO_RESULTS)/eco_shift_plan.txt w]
 puts $plan "scan_clock_cells $delay_master $delay_cells"
-set margin 5.0
-set needs {}
-foreach corner $::env(CORNERS) {
-  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} continue
-    set need [expr {$margin - [get_property $path slack]}]
-    if {$corner eq "slow"} {
-      set need [expr {$need / 2.0}]
-    }
-    set name [$iterm getName]
-    if {![dict exists $needs $name] || [dict get $needs $name] < $need} {
-      dict set needs $name $need
-    }
-  }
-}
-dict for {name need} $needs {
-  puts $plan [format "hold %s %.1f" $name $need]
-}
+set needs [write_shift_needs $plan]
 close $plan
 puts "Shift plan: $delay_cells scan clock cells, [dict size $needs] endpoints to delay"

@@ -332,17 +332,4 @@ report_worst_slack -min -digits 1
 
 # Placement and routing of the changes
 eco_place $before
-# Each attempt is a session of its own (see eco_route): the make target runs
-# this script again while it leaves eco_route_restart behind.
-file delete $::env(ECO_RESULTS)/eco_route_restart
-if {[catch {eco_route $before $::env(REPORTS_DIR)/5_route_drc.rpt $::env(ECO_RESULTS)/5_route_drc.rpt 0 $::env(ECO_RESULTS)/eco_blocked_nets.txt} message]} {
-  if {[info exists ::eco_route_blocked]} {
-    close [open $::env(ECO_RESULTS)/eco_route_restart w]
-  }
-  error $message
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(ECO_RESULTS)/6_1_fill.odb
+eco_finish $before $::env(REPORTS_DIR)/5_route_drc.rpt $::env(ECO_RESULTS)

@@ -38,7 +38,7 @@ pfc_channel,hold_slack_ns,0.001463
 pfc_channel,max_delays_ns,10.938
 pfc_channel,multicycles,-1
 pfc_channel,period_ns,0.938
-pfc_channel,power_mw,41.8348
+pfc_channel,power_mw,41.8957
 pfc_channel,setup_slack_ns,-0.004096
 pfc_channel,synth_cells,26104
 pfc_channel,timed_endpoints,20773

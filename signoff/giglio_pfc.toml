@@ -18,10 +18,10 @@ synth = "$flow/results/asap7/giglio_pfc/base/1_2_yosys.v"
 odb = "$flow/results/asap7/giglio_pfc/$variant/$stage.odb"
 gds = "$flow/results/asap7/giglio_pfc/$variant/6_final.gds"
 
-# Each partition draws the power of its own sign-off run on the rated workload (41.88 mW at TT,
-# fourth round), since its timing views carry none.
+# Each partition draws the power of its own sign-off run on the rated workload (41.90 mW at TT,
+# sixth pass, the partition's second ECO round), since its timing views carry none.
 [power]
-macro_mw.pfc_channel = 41.88
+macro_mw.pfc_channel = 41.90
 
 # Modes
 [[mode]]

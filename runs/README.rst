@@ -361,6 +361,26 @@ the stage did not produce that figure.
      - \-
      - \-
      - ``fifth_pass.rst``
+   * - ``pfc_channel``
+     - sixth pass, second ECO round (capture sub-tree in SLVT), c8dadbc
+     - sign-off, OPEN (pending rows only; clocks pass)
+     - +9.9 (lane outputs -2.2, pending)
+     - 0
+     - +1.5 FF, +6.1 in shift
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 49.8%
+     - ``sixth_pass.rst``
+   * - ``giglio_pfc``
+     - sixth pass, second ECO round on the fifth pass's ECO layout, c8dadbc
+     - ECO route (0 violations), finish and sign-off
+     - -76.3 finish; -99.9 sign-off (``mc_ready``)
+     - -2,881.5
+     - -13.7 SS, -48.6 FF, -39.3 in shift
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 68.5%
+     - ``sixth_pass.rst``
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each level, written by
 ``signoff run --record``, which the ``record`` check compares later runs with.

@@ -73,3 +73,98 @@ The LEF is the first round's, byte for byte.
   13: return clock port skew 31.8 ps at SS (at most 46.9), clock pin slew 57.1 ps at TT. DRC,
   LVS, routing, IR drop (0.41% on VDD), power (41.90 mW), equivalence, bench, coverage and
   mutants pass. ``runs/signoff.csv`` holds this run.
+
+Top: second ECO round (commit c8dadbc)
+--------------------------------------
+
+``make -o giglio_pfc-eco giglio_pfc-eco2 PARTITION_VIEWS=<copy of the partition's second
+round's views> FLOW_CORES=12``, on the fifth pass's ECO layout (``-o`` kept make from running
+the first round again).
+
+- Shift session (``eco_second_shift.tcl``): the top's core registers take ``scan_clk`` at
+  1,100.5 ps on average at SS, so each partition's ``scan_clk`` pin was brought towards
+  760.5 ps with ``HB4xp67`` cells: partition 0 from 171.6 to 724.0 ps (6 cells), 1 from 308.0
+  to 736.3 ps (5), 2 from 601.2 to 746.7 ps (2) and 3 from 643.6 to 745.4 ps (2). Shift hold
+  in the session went from -40.5 to -39.6 ps, and 25 endpoints went into the plan.
+- Function session (``eco_second.tcl``): a ``BUFx16f`` behind each of the two delay cells, a
+  second ``BUFx16f`` for the far pins of 47 leaves (67 drivers had pins over 60 ps at SS; the
+  18 clock gates were left), an ``HB1xp67`` and a ``BUFx2`` ahead of each ``txc`` port buffer,
+  hold cells in rounds of 567, 180, 22, 3 and 3, and 21 for shift hold: 868 cells in all.
+- Route: a first attempt routed only the changed nets (1,468) and stopped with DRT-1231 at 60%
+  of its first pass, on the scan enable of ``u_merge.g_lane[2].u_fifo.g_entry[3].data[92]``,
+  a register that no edit touched; the round was changed to route every signal net again, as
+  the first round does. That run: 75,610 nets routed again and 2,364 clock nets kept, one
+  session, 2 h 02 min of detailed route on 12 threads at a peak of 31.9 GB, violations 30,373,
+  5,385, 4,402, 221, then 2, 2 and 0.
+- Finish report: -76.30 ps WNS, -2,881.5 ps TNS (first round: -78.64 ps, -1,985.1 ps).
+
+A first try of the function session stopped before any edit landed: the first round's cells
+already held the names ``eco_hold_N``, so ``odb::dbInst_create`` gave no cell. New cells now
+take the first free name (``eco_name``). A second try stopped at the ``txc`` port buffers, which
+``links.tcl`` holds against repair; the round frees each buffer and its input net for the
+insertion and holds them again.
+
+Own checks on the final databases of both levels:
+
+- ``make flat-timing``: func SS setup -108.1 ps and hold -13.7 ps, FF setup -5.9 ps and hold
+  -49.0 ps. Request lanes at the top's pins -9.6 / -8.3 ps at SS and -5.9 / +12.2 ps at FF
+  (fifth pass -54.0 / +42.9 and -27.8 / +37.1 ps); return lanes +433.5 / +32.7 ps at SS.
+  Shift: setup met, hold -182.2 ps at SS and -113.4 ps at FF, from the top's
+  ``u_lane3.u_timeout_copy`` into partition 3's ``u_slot_manager.timeout_limit``; partitions 0
+  to 2 -9.8 to -91.2 ps at SS (fifth pass -402.2 ps the other way, across partition 0). The
+  partitions' scan clock was balanced to the whole core tree's mean, while the top's registers
+  on each partition's edge take the clock earlier.
+- ``make clock-levels``: ``core_clk`` over both levels 412.3 to 795.1 ps at SS, mean 618.9 ps
+  (within 595 +-25 ps, fifth pass 622.7 ps), 7,220 sinks outside 545 to 645 ps; each
+  partition's ``rx_clk`` 379.7 to 430.5 ps; the top's ``core_clk`` port registers -72.5 to
+  +146.4 ps from the mean, the capture flops +23.1 to +37.7 ps.
+- ``make final-layout-giglio_pfc``: PASS, 68.5% utilization, channels of 5.04 um, no SLVT.
+- ``make scan-shift-giglio_pfc``: SCAN PASS, 40 chains, 35,165 flops.
+- ``make giglio_pfc-views``: three views, each corner in a session of its own.
+- ``make pictures``: both routed pictures drawn again from the ``eco2`` GDS.
+
+Where the hold at FF went: in flat timing at FF, ``u_lane3.read_notice_slot[2]`` takes its clock
+at 523.0 ps through ``eco_clock_slew_30``, whose input lies at the end of 99.7 ps of wire. That
+buffer and ``eco_clock_slew_31`` hang on the net of ``wire9988`` (x = 540 um), were placed at
+the centre of their far registers (x = 653 to 664 um, y = 72 to 76 um), 37 um below their
+leaves, and take 128 to 129 ps at FF from ``wire9988``'s output to their own. Of the other 45
+such buffers, two hang at the end of 32 to 37 ps of wire and the rest at 2 to 24 ps. The session timed the new nets without parasitics and did not see this.
+The next round places a second leaf beside the leaf it relieves.
+
+Top: sign-off of the second round
+---------------------------------
+
+``signoff run signoff/giglio_pfc.toml -j 6 --record`` (variant ``eco2``, the partition's second
+round), 3,160 s for its longest check (drc): SIGNOFF OPEN, 25 passed; open: slack, clocks,
+electrical and levels; no check failed. ``runs/signoff.csv`` holds this run's figures (power
+212.11 mW, 602,063 um of wire, 76,810 placed cells). The pending rows were rewritten while the
+run went on; a run of slack, electrical and levels alone (``--only``, output of its own) read
+them again.
+
+- Pass: lock, size, placement, structure, grid, crossings, design, parasitics, corners,
+  equivalence, LVS, macros, coverage, bench, power, routing, IR drop (0.57% on VDD, 0.85% on
+  VSS), gatesim, exceptions, constrained, sdc, rtl, mutants, drc (0 violations on 198 of the 988
+  windows; ``gds/cells`` passes with the partition's second-round GDS) and goals.
+- slack, 29 of 42 items: setup -99.9 ps at SS (``mc_ready`` into a sample gate's enable, 159
+  endpoints); request lanes at the top's pins, output setup -49.8 ps at SS, -35.7 ps at TT and
+  -28.5 ps at FF, and output hold -49.2, -24.9 and -10.5 ps (196 lanes; fifth pass -94.4 ps of
+  setup and +2.9 ps of hold at SS); hold -13.7 ps at SS (16), -24.7 ps at TT (30) and -48.6 ps
+  at FF (201); shift hold -39.3 ps at SS (86), -24.7 ps at TT (79) and -48.6 ps at FF (360).
+- clocks, 10 of 13 items: 2 of 15,658 clock pins over 60 ps of slew at TT, worst 60.2 ps (fifth
+  pass 264, worst 236.4 ps); 102 of 956 ``core_clk`` port registers more than 46.9 ps from the
+  mean of 609.3 ps at SS, worst 63.0 ps early at the ``mc_samples`` registers (fifth pass 39,
+  worst 76.7 ps late).
+- electrical: 3 pins over 320 ps of slew at SS, worst 450.4 ps at the input of
+  ``eco_partition_scan_clock_15``, the first delay cell of partition 3's scan clock chain, and
+  369.1 ps at the port buffer ``output1883`` (fifth pass 19 pins, worst 365.1 ps).
+- levels: the partition's sign-off is OPEN.
+- ``make bench-figures`` on this run's report: 68.23 GB/s (at least 64.8) and 14.4 cycles (at
+  most 21): pass.
+
+What the pass decided: the partition's capture skew is closed by threshold voltage alone. At the
+top, ``txc``'s delay centres the request lanes in flat timing and takes 44 ps off their flat
+setup miss at SS, the delay cells behind the balancing step no longer set the clock slew, and
+the partitions' scan clock delay moves the flat shift miss from one side of the edge to the
+other. The next round keeps those, places a relieving leaf beside its leaf, balances each
+partition's scan clock to the registers on its own edge, and starts each new scan clock chain
+at its driver.

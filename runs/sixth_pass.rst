@@ -168,3 +168,24 @@ the partitions' scan clock delay moves the flat shift miss from one side of the 
 other. The next round keeps those, places a relieving leaf beside its leaf, balances each
 partition's scan clock to the registers on its own edge, and starts each new scan clock chain
 at its driver.
+
+Changes to the top's round after its sign-off (commit 09827e0)
+----------------------------------------------------------------
+
+- A second leaf buffer now stands beside the leaf it relieves.
+- Each partition's scan clock is balanced to the top's registers on its own edge (found through
+  cells of one input from the partition's signal pins), less the partition's insertion to its
+  port registers (315 ps), and the driver of its pin is sized up to a ``BUFx12f`` first.
+- Port buffers whose output slews over 250 ps at SS are sized up two steps.
+
+A shift session with these changes on the first round's database, run alone, found 1,390 top
+registers on the edges of partitions 0 to 2 and 125 on partition 3's, set pin targets of 757.2,
+698.6, 678.1 and 725.0 ps and reached 723.4, 717.4, 639.7 and 726.9 ps with 7, 6, 3 and 4 cells;
+shift hold in that session went from -40.5 to -27.4 ps. A function session up to the hold rounds
+ran without error and sized up 23 port buffers. Partition 3's edge target moves its pin only
+18 ps earlier, so the flat shift miss there (-182.2 ps, from ``u_lane3.u_timeout_copy``, which
+takes the clock well before the edge's mean) needs its own delay cells, which the top's session
+can't place while the partition's views carry no scan clock. ``make -o giglio_pfc-eco
+giglio_pfc-eco2`` was started with these changes at the end of the session; its results are
+not recorded here. The sixth pass's measured round is kept in the work area beside it
+(``build/flow/results/asap7/giglio_pfc/eco2_sixth_pass``).

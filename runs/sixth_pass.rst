@@ -122,6 +122,8 @@ Own checks on the final databases of both levels:
 - ``make scan-shift-giglio_pfc``: SCAN PASS, 40 chains, 35,165 flops.
 - ``make giglio_pfc-views``: three views, each corner in a session of its own.
 - ``make pictures``: both routed pictures drawn again from the ``eco2`` GDS.
+- ``make handoff`` (after the sign-off): both levels' hand-off written from the ``eco2``
+  layouts, every piece present.
 
 Where the hold at FF went: in flat timing at FF, ``u_lane3.read_notice_slot[2]`` takes its clock
 at 523.0 ps through ``eco_clock_slew_30``, whose input lies at the end of 99.7 ps of wire. That

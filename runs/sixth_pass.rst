@@ -191,3 +191,30 @@ can't place while the partition's views carry no scan clock. ``make -o giglio_pf
 giglio_pfc-eco2`` was started with these changes at the end of the session; its results are
 not recorded here. The sixth pass's measured round is kept in the work area beside it
 (``build/flow/results/asap7/giglio_pfc/eco2_sixth_pass``).
+
+Run of the changed round (commit 09827e0)
+-----------------------------------------
+
+``make -o giglio_pfc-eco giglio_pfc-eco2 PARTITION_VIEWS=<same copy> FLOW_CORES=12``: 892
+cells changed (hold rounds 567, 180, 22, 3, 3; 14 for shift hold; 23 port buffers sized up),
+75,608 nets routed again, 0 violations after the route's last pass; finish report -70.31 ps WNS.
+Only ``make -j4 flat-timing`` (into a folder of its own) and ``signoff run
+signoff/giglio_pfc.toml --only slack,clocks,electrical`` (output of its own, clocks still
+running when this was written) were run on it; the full sign-off, clock levels, views,
+pictures and hand-off above are still those of commit c8dadbc's layout.
+
+- Flat timing: func SS -108.2 / -14.3 ps, FF -6.0 / -52.6 ps; request lanes as before (-9.6 /
+  -8.5 ps at SS); shift hold -296.2 ps at SS and -191.0 ps at FF, again from
+  ``u_lane3.u_timeout_copy`` into partition 3, now on every partition's edge (-102.2 to
+  -117.5 ps at SS on partitions 0 to 2).
+- Sign-off slack: setup -94.0 ps; hold -14.3 ps at SS (7), -12.6 ps at TT (8), -52.3 ps at FF
+  (141); shift hold -38.4 ps at SS (55) and -28.8 ps at TT (64). electrical: one pin over,
+  370.4 ps at the input of a scan clock chain cell (port buffers pass).
+
+Placing the relieving leaf beside its leaf did not bring back function hold at FF:
+``u_lane3.read_notice_slot[2]`` still takes its clock at 521.3 ps at FF. The added load makes
+the ECO route the leaf's input net (``wire9988``'s, a trunk of 124 um with 18 loads) again, so
+what delays these registers is that net's new wiring, whichever side of the leaf the new buffer
+stands on. Balancing each partition's scan clock to its own edge made the flat shift hold worse
+on every edge. Both changes are to be taken back, and the clock nets that the tree built should
+keep their wiring. Neither finding is in the README's figures yet.

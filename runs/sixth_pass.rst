@@ -213,8 +213,8 @@ pictures and hand-off above are still those of commit c8dadbc's layout.
 
 Placing the relieving leaf beside its leaf did not bring back function hold at FF:
 ``u_lane3.read_notice_slot[2]`` still takes its clock at 521.3 ps at FF. The added load makes
-the ECO route the leaf's input net (``wire9988``'s, a trunk of 124 um with 18 loads) again, so
-what delays these registers is that net's new wiring, whichever side of the leaf the new buffer
-stands on. Balancing each partition's scan clock to its own edge made the flat shift hold worse
+the ECO route the leaf's input net (``wire9988``'s, a trunk of 124 um with 18 loads) again,
+and that net's new wiring is the likely cause, whichever side of the leaf the new buffer stands
+on; the trunk's delay before and after was not measured. Balancing each partition's scan clock to its own edge made the flat shift hold worse
 on every edge. Both changes are to be taken back, and the clock nets that the tree built should
 keep their wiring. Neither finding is in the README's figures yet.

@@ -3,12 +3,14 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= 6
 CHECK_BUILD ?= build/check
 
-# Each level's finished layout is its second ECO round (flow/LEVEL/eco_second.mk).
+# The partition's finished layout is its second ECO round (flow/pfc_channel/eco_second.mk), the
+# top's its third (flow/giglio_pfc/eco_third.mk).
 PFC_CHANNEL_VARIANT ?= eco2
-GIGLIO_PFC_VARIANT ?= eco2
+GIGLIO_PFC_VARIANT ?= eco3
 include flow/flow.mk
 include flow/pfc_channel/eco_second.mk
 include flow/giglio_pfc/eco_second.mk
+include flow/giglio_pfc/eco_third.mk
 -include model/Makefile.model
 
 LEVELS = pfc_channel giglio_pfc
@@ -61,10 +63,10 @@ signoff: signoff-pfc_channel signoff-giglio_pfc signoff-checks
 signoff-pfc_channel: giglio_pfc-partition
 	signoff run signoff/pfc_channel.toml -j $(SIGNOFF_JOBS)
 
-signoff-giglio_pfc: giglio_pfc-eco2 signoff-pfc_channel
+signoff-giglio_pfc: giglio_pfc-eco3 signoff-pfc_channel
 	signoff run signoff/giglio_pfc.toml -j $(SIGNOFF_JOBS) -D variant=$(GIGLIO_PFC_VARIANT)
 
-signoff-checks: giglio_pfc-eco2
+signoff-checks: giglio_pfc-eco3
 	$(MAKE) -k pfc_channel-views-check pfc_channel-lane-skew pfc_channel-check scan-shift xcheck \
 	  levels BENCH_REPORT=build/signoff/giglio_pfc/report.json
 

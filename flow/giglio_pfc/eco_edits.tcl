@@ -271,73 +271,20 @@ proc shift_hold {needs added blocked} {
   }
 }
 
-# The signal inputs of a cell
-proc signal_inputs {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs $iterm }
+# A buffer of the master at (x, y), in dbu, that takes the given load pins off the net and drives
+# them from a net of its own, of the same signal type
+proc add_repeater {net loads master x y prefix} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] [eco_name $prefix]]
+  set output [odb::dbNet_create $block [$cell getName]_net]
+  $output setSigType [$net getSigType]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
   }
-  return $inputs
-}
-
-proc register_cell {inst} {
-  regexp {^(SDF|DFF)} [[$inst getMaster] getName]
-}
-
-# The clock pins of the top's registers on a block's edge: those that drive the block's signal
-# inputs and those that its signal outputs drive, each through cells of one input (buffers,
-# inverters, delay cells) at most eight deep. Clock and link pins are left out.
-proc edge_registers {block_inst} {
-  set clocks {}
-  foreach iterm [$block_inst getITerms] {
-    set name [[$iterm getMTerm] getName]
-    if {[regexp {^(core_clk|rx_clk|scan_clk|txc|rx_|tx_)} $name]} continue
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
-    if {[$iterm getIoType] eq "INPUT"} {
-      set net [$iterm getNet]
-      for {set depth 0} {$depth < 8} {incr depth} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL" || [$driver isBlock]} break
-        if {[register_cell $driver]} {
-          dict set clocks [$driver getName] [$driver findITerm CLK]
-          break
-        }
-        set inputs [signal_inputs $driver]
-        if {[llength $inputs] != 1} break
-        set net [[lindex $inputs 0] getNet]
-      }
-    } else {
-      set nets [list [$iterm getNet]]
-      for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
-        set next {}
-        foreach net $nets {
-          foreach load [$net getITerms] {
-            if {![$load isInputSignal]} continue
-            set inst [$load getInst]
-            if {$inst eq $block_inst || [$inst isBlock]} continue
-            if {[register_cell $inst]} {
-              dict set clocks [$inst getName] [$inst findITerm CLK]
-            } elseif {[llength [signal_inputs $inst]] == 1 && [output_net $inst] ne "NULL"} {
-              lappend next [output_net $inst]
-            }
-          }
-        }
-        set nets $next
-      }
-    }
-  }
-  dict values $clocks
-}
-
-# The buffer that drives a pin's net, sized up to a BUFx12f of its own threshold voltage
-proc size_scan_driver {iterm} {
-  set driver [driver_of [$iterm getNet]]
-  if {$driver eq "NULL" || ![regexp {^BUFx[0-9]+f?_ASAP7_75t_(.+)$} [[$driver getMaster] getName] -> flavor]} {
-    utl::error FLW 954 "[$iterm getName] is not driven by a buffer"
-  }
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavor]
-  if {$master ne "NULL" && [[$driver getMaster] getName] ne [$master getName]} {
-    $driver swapMaster $master
-  }
-  return $driver
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $output
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $cell
 }

@@ -8,11 +8,10 @@
 .PHONY: giglio_pfc-eco2
 top_eco2_results = $(FLOW_WORK)/results/asap7/giglio_pfc/eco2
 
-# The partition's own insertion from its scan_clk pin to its port registers at SS, in ps. In
-# shift, scan_clk drives the partition's core tree through its clock mux, so this is taken from
-# that tree: make pfc_channel-lane-skew on the sixth pass's partition puts its core_clk port
-# registers 41.3 to 9.7 ps before the tree's mean of 339.5 ps, 314 ps midway.
-TOP_ECO_PARTITION_INSERTION ?= 315
+# The partition's own insertion from its scan_clk pin at SS, in ps. In shift, scan_clk drives the
+# partition's core tree through its clock mux, so this is that tree's mean: 339.5 ps in make
+# pfc_channel-lane-skew on the fifth pass's partition.
+TOP_ECO_PARTITION_INSERTION ?= 340
 
 top_eco2 = cd $(FLOW_HOME) && FLOW_VARS=$(call flow_vars,giglio_pfc) ECO_SCRIPTS=$(FLOW_DIR)/giglio_pfc \
 	ECO_BASE=$(top_eco_results) ECO_RESULTS=$(top_eco2_results) \

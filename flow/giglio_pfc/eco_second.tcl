@@ -39,7 +39,6 @@ if {[llength $scan_chains] != 12} {
 # Partitions' scan clock, as measured in shift mode
 foreach {partition master cells} $scan_chains {
   set input [[$block findInst $partition] findITerm scan_clk]
-  size_scan_driver $input
   for {set index 0} {$index < $cells} {incr index} {
     set input [[insert_before $input $master eco_partition_scan_clock] findITerm A]
   }
@@ -54,13 +53,11 @@ foreach {partition master cells} $scan_chains {
 # lie far from them. Each such pin is measured at SS, which is slower than TT.
 # - behind a delay cell: a BUFx16f at the centre of the cell's registers takes them over, and
 #   the delay cell then drives only that buffer;
-# - behind a leaf buffer: a second BUFx16f on the leaf's input, beside the leaf, takes the pins
-#   over the limit. Placed at the centre of those pins instead (sixth pass), two such buffers
-#   hung 37 um below their leaves at the end of a 100 ps wire at FF, and their registers set
-#   function hold at -48.6 ps.
+# - behind a leaf buffer: a second BUFx16f on the leaf's input, at the centre of the pins over
+#   the limit, takes those pins over.
 # Clock gates are left as they are. New nets carry no parasitics in this session.
 set clock_buffer [$db findMaster BUFx16f_ASAP7_75t_L]
-proc move_loads {net loads master prefix {near NULL}} {
+proc move_loads {net loads master prefix} {
   set block [ord::get_db_block]
   set cell [odb::dbInst_create $block $master [eco_name $prefix]]
   set output [odb::dbNet_create $block [$cell getName]_net]
@@ -76,12 +73,7 @@ proc move_loads {net loads master prefix {near NULL}} {
   }
   [$cell findITerm A] connect $net
   [$cell findITerm Y] connect $output
-  if {$near ne "NULL"} {
-    lassign [$near getLocation] x y
-    $cell setLocation $x $y
-  } else {
-    $cell setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
-  }
+  $cell setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
   $cell setPlacementStatus PLACED
   return $cell
 }
@@ -114,32 +106,11 @@ dict for {driver pins} $over {
       set pins [lmap entry [lrange $far 0 [expr {[llength $far] / 2 - 1}]] { lindex $entry 0 }]
     }
     if {[llength $pins] == 0} continue
-    move_loads [[$driver findITerm A] getNet] $pins $clock_buffer eco_clock_slew $driver
+    move_loads [[$driver findITerm A] getNet] $pins $clock_buffer eco_clock_slew
     incr split
   }
 }
 puts "Clock slew: $behind_delay delay cells and $split leaves, [dict size $over] drivers with pins over 60 ps at SS"
-
-# Port buffers
-# After the second round's route of the sixth pass, scan_out[12]'s BUFx2 drove its port at
-# 369 ps of slew at SS, over the 320 ps limit. Every port buffer whose output slews over 250 ps
-# at SS is sized up two steps; the link ports' buffers are held and left as they are.
-set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
-  set driver [driver_of [$bterm getNet]]
-  if {$driver eq "NULL" || [$driver isDoNotTouch]} continue
-  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.+)$} [[$driver getMaster] getName] -> size flavor]} continue
-  if {[get_property [sta_pin [$driver findITerm Y]] slew_max] <= 250.0} continue
-  set index [lsearch -exact $sizes $size]
-  if {$index < 0 || $index + 2 >= [llength $sizes]} continue
-  set master [$db findMaster [lindex $sizes [expr {$index + 2}]]_ASAP7_75t_$flavor]
-  if {$master eq "NULL"} continue
-  $driver swapMaster $master
-  incr port_buffers
-}
-puts "Port buffers: $port_buffers sized up for slew"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -8,30 +8,21 @@ report_worst_slack -min -digits 1
 
 # Partitions' scan clock
 # Under scan_clk the top's registers take their clock through the core tree's delay line, about
-# 1,100 ps after the pin at SS on average, while each partition's scan_clk pin hangs on a buffer
-# chain along the strip at 170 to 650 ps, west to east, and the partition's own tree adds about
-# 315 ps to its port registers. The top's own timing reads the partitions' function-mode views,
-# which carry no scan clock, so it does not see the paths across the partitions' edges; flat
-# timing of the first round found hold misses of up to 402 ps there. Balanced to the whole core
-# tree's mean (second round, sixth pass), partition 3 came 182 ps late for the top registers on
-# its edge, which take the clock earlier than the mean. Each partition's pin is therefore
-# brought to the mean arrival of the top's registers on its own edge, less the partition's own
-# insertion to its port registers (ECO_PARTITION_INSERTION, in ps at SS), within half a delay
-# cell. The driver of the pin's net is sized up first, since the chain's first cell takes the
-# strip's long wire (450 ps of slew at SS in the sixth pass). Function mode never uses these
-# pins' clock.
+# 1,060 ps after the pin at SS, while each partition's scan_clk pin hangs on a buffer chain along
+# the strip at 170 to 650 ps, west to east, and the partition's own tree adds about 340 ps. Flat
+# timing of the first round found hold misses of up to 402 ps across the edges of partitions 0
+# and 1. The top's own timing reads the partitions' function-mode views, which carry no scan
+# clock, so it does not see these paths. Delay cells at each partition's scan_clk pin bring its
+# arrival to the top's core mean less the partition's own insertion (ECO_PARTITION_INSERTION, in
+# ps at SS), within half a cell. Function mode never uses these pins' clock.
 set insertion $::env(ECO_PARTITION_INSERTION)
+set core_mean [mean_arrival [tree_sinks [mux_output u_core_clock_mux]]]
+set target [expr {$core_mean - $insertion}]
 set delay_master HB4xp67_ASAP7_75t_R
 set plan [open $::env(ECO_RESULTS)/eco_second_plan.txt w]
+puts [format "Partition scan clock: core tree mean %.1f ps at SS, pin target %.1f ps" $core_mean $target]
 foreach partition {u_channel0 u_channel1 u_channel2 u_channel3} {
-  set inst [$block findInst $partition]
-  set edge [edge_registers $inst]
-  if {[llength $edge] == 0} {
-    utl::error FLW 953 "no top register found on the edge of $partition"
-  }
-  set target [expr {[mean_arrival $edge] - $insertion}]
-  set pin [$inst findITerm scan_clk]
-  size_scan_driver $pin
+  set pin [[$block findInst $partition] findITerm scan_clk]
   set arrival [mean_arrival [list $pin]]
   set start $arrival
   set cells 0
@@ -45,8 +36,7 @@ foreach partition {u_channel0 u_channel1 u_channel2 u_channel3} {
     set arrival [mean_arrival [list $pin]]
     set step [expr {$arrival - $last}]
   }
-  puts [format "Partition scan clock: %s, %d top registers on its edge, pin target %.1f ps, %.1f ps, %d delay cells, %.1f ps" \
-    $partition [llength $edge] $target $start $cells $arrival]
+  puts [format "Partition scan clock: %s %.1f ps, %d delay cells, %.1f ps" $partition $start $cells $arrival]
   puts $plan "partition_scan_clock $partition $delay_master $cells"
 }
 report_worst_slack -min -digits 1

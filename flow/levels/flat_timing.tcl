@@ -31,6 +31,15 @@ set boundary {}
 foreach pin [get_pins u_channel*/*] {
   if {[get_property $pin name] ni $clock_pins} { lappend boundary $pin }
 }
+# Each endpoint's worst hold path across the boundary is also written to
+# ${prefix}_boundary_needs.txt, as the top's pin where delay can go and the slack in ps:
+#   into PIN PARTITION SLACK   PIN drives the net into the partition (the pin's own net at the top)
+#   at PIN PARTITION SLACK     PIN is the top's endpoint of a path out of the partition
+# and a last line 'end'.
+# The top's third ECO round reads these, since the top's own timing reads the partitions'
+# function-mode views and does not time these paths in shift mode. It delays those under 5 ps,
+# and those that its own edits bring under 5 ps.
+set needs [open ${prefix}_boundary_needs.txt w]
 sta::redirect_file_begin ${prefix}_boundary.txt
 foreach {check side} {setup max hold min} {
   set ends [find_timing_paths -through $boundary -path_delay $side -sort_by_slack \
@@ -38,6 +47,25 @@ foreach {check side} {setup max hold min} {
   foreach end $ends {
     set start [get_full_name [get_property $end startpoint]]
     set stop [get_full_name [get_property $end endpoint]]
+    if {$check eq "hold"} {
+      set slack [format %.1f [get_property $end slack]]
+      if {[regexp {^u_channel([0-3])/} $stop -> n]} {
+        # The last pin outside the partition before the path enters it drives the net
+        set last ""
+        foreach point [get_property $end points] {
+          set name [get_full_name [get_property $point pin]]
+          if {[string match u_channel$n/* $name]} break
+          set last $name
+        }
+        if {$last eq ""} {
+          fail "hold path into u_channel$n from $start has no pin at the top"
+        } else {
+          puts $needs "into $last u_channel$n $slack"
+        }
+      } elseif {[regexp {^u_channel([0-3])/} $start -> n]} {
+        puts $needs "at $stop u_channel$n $slack"
+      }
+    }
     if {![regexp {^u_channel([0-3])/} $stop -> n] && ![regexp {^u_channel([0-3])/} $start -> n]} continue
     if {[info exists worst($n,$check)]} continue
     set worst($n,$check) [format "%s WNS %.1f ps (%s to %s)" $check [get_property $end slack] $start $stop]
@@ -46,6 +74,8 @@ foreach {check side} {setup max hold min} {
   }
 }
 sta::redirect_file_end
+puts $needs end
+close $needs
 foreach n {0 1 2 3} {
   set line "boundary u_channel$n"
   foreach check {setup hold} {

@@ -2,17 +2,9 @@
 source $::env(FLOW_VARS)
 source $::env(ECO_SCRIPTS)/eco_edits.tcl
 source $::env(ECO_SCRIPTS)/../eco_route.tcl
-load_routed $::env(ECO_BASE)/6_final.odb $::env(ECO_BASE)/6_final.spef $::env(ECO_FUNC_SDC)
+set before [eco_open $::env(ECO_FUNC_SDC)]
 set block [ord::get_db_block]
 set db [ord::get_db]
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# Starting point, to tell new, resized and moved cells from the rest after the edits
-remove_fillers
-set before [eco_snapshot]
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 # Scan clock into the APB tree, as measured in shift mode
 set plan [open $::env(ECO_RESULTS)/eco_shift_plan.txt]

@@ -288,3 +288,38 @@ proc add_repeater {net loads master x y prefix} {
   $cell setPlacementStatus PLACED
   return $cell
 }
+
+# The start of an ECO session on the routed database of ECO_BASE in one mode: its timing, no
+# fill, the masters and origins of every cell (eco_snapshot, eco_route.tcl), and the incremental
+# global route begun. Returns the snapshot, which tells new, resized and moved cells from the
+# rest after the edits.
+proc eco_open {sdc} {
+  load_routed $::env(ECO_BASE)/6_final.odb $::env(ECO_BASE)/6_final.spef $sdc
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  remove_fillers
+  set before [eco_snapshot]
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  return $before
+}
+
+# Delay cells of the master ahead of a clock pin, one at a time at the far end of the chain,
+# while the pin's mean arrival at SS is more than half a cell short of the target, up to LIMIT
+# cells. Returns the count, the arrival before and the arrival after.
+proc delay_to_target {pin target master limit} {
+  set arrival [mean_arrival [list $pin]]
+  set start $arrival
+  set input $pin
+  set cells 0
+  set step 0.0
+  while {$target - $arrival > $step / 2.0 && $cells < $limit} {
+    set cell [insert_before $input $master eco_partition_scan_clock]
+    set input [$cell findITerm A]
+    incr cells
+    set last $arrival
+    set arrival [mean_arrival [list $pin]]
+    set step [expr {$arrival - $last}]
+  }
+  list $cells $start $arrival
+}

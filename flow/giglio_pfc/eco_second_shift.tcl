@@ -23,19 +23,7 @@ set plan [open $::env(ECO_RESULTS)/eco_second_plan.txt w]
 puts [format "Partition scan clock: core tree mean %.1f ps at SS, pin target %.1f ps" $core_mean $target]
 foreach partition {u_channel0 u_channel1 u_channel2 u_channel3} {
   set pin [[$block findInst $partition] findITerm scan_clk]
-  set arrival [mean_arrival [list $pin]]
-  set start $arrival
-  set cells 0
-  set step 0.0
-  set input $pin
-  while {$target - $arrival > $step / 2.0 && $cells < 12} {
-    set cell [insert_before $input $delay_master eco_partition_scan_clock]
-    set input [$cell findITerm A]
-    incr cells
-    set last $arrival
-    set arrival [mean_arrival [list $pin]]
-    set step [expr {$arrival - $last}]
-  }
+  lassign [delay_to_target $pin $target $delay_master 12] cells start arrival
   puts [format "Partition scan clock: %s %.1f ps, %d delay cells, %.1f ps" $partition $start $cells $arrival]
   puts $plan "partition_scan_clock $partition $delay_master $cells"
 }

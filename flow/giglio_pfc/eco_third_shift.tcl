@@ -180,19 +180,7 @@ foreach partition $partitions {
   set pin [[$block findInst $partition] findITerm scan_clk]
   set gained [expr {[dict get $extracted_before $partition] - [dict get $extracted_after $partition]}]
   set target [expr {[dict get $estimated_before $partition] + $gained}]
-  set arrival [mean_arrival [list $pin]]
-  set start $arrival
-  set input $pin
-  set cells 0
-  set step 0.0
-  while {$target - $arrival > $step / 2.0 && $cells < 4} {
-    set cell [insert_before $input $delay_master eco_partition_scan_clock]
-    set input [$cell findITerm A]
-    incr cells
-    set last $arrival
-    set arrival [mean_arrival [list $pin]]
-    set step [expr {$arrival - $last}]
-  }
+  lassign [delay_to_target $pin $target $delay_master 4] cells start arrival
   set shift [expr {$arrival - $target}]
   puts [format "Partition scan clock: %s %.1f ps earlier after the edits, %d delay cells, %+.1f ps against the second round at SS" \
     $partition [expr {$target - $start}] $cells $shift]

@@ -381,6 +381,16 @@ the stage did not produce that figure.
      - 0 router violations; drc and lvs pass
      - 68.5%
      - ``sixth_pass.rst``
+   * - ``giglio_pfc``
+     - seventh pass, third ECO round on the second round's layout, ab8985f
+     - ECO route (0 violations), finish and sign-off
+     - -69.6 finish; -91.3 sign-off (``mc_ready``)
+     - -2,666.4
+     - met in func at SS, TT and FF; -48.0 SS and -46.6 FF in shift
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 68.6%
+     - ``seventh_pass.rst``
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each level, written by
 ``signoff run --record``, which the ``record`` check compares later runs with.

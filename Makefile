@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/pfc_channel/eco_second.mk
 include flow/giglio_pfc/eco_second.mk
 include flow/giglio_pfc/eco_third.mk
+include flow/giglio_pfc/eco_fourth.mk
 -include model/Makefile.model
 
 LEVELS = pfc_channel giglio_pfc
@@ -102,6 +103,8 @@ LEVELS_PARTITION ?= $(pfc_channel_results)
 LEVELS_INPUTS = LEVELS_TOP_NETLIST=$(LEVELS_TOP)/6_final.v LEVELS_TOP_SPEF=$(LEVELS_TOP)/6_final.spef \
 	LEVELS_PARTITION_NETLIST=$(LEVELS_PARTITION)/6_final.v LEVELS_PARTITION_SPEF=$(LEVELS_PARTITION)/6_final.spef
 LEVELS_SDC_DIR ?= constraints
+# Shift-mode timing with scan_en free or held by the mode's case analysis (see load_flat.tcl)
+LEVELS_SHIFT_SCAN_ENABLE ?= free
 LEVELS_SPEF_WARNINGS ?= 0
 LEVELS_UNANNOTATED ?= 0
 LEVELS_CORE_WINDOW ?= 545 645
@@ -119,7 +122,7 @@ LEVELS_MAX_LATENCY ?= 21
 LEVELS_MIN_GBYTES ?= 64.8
 
 levels_sta = $(LEVELS_INPUTS) FLOW_VARS=$(call flow_vars,pfc_channel) LEVELS_REPORTS=$(abspath $(LEVELS_BUILD)) \
-	LEVELS_SDC_DIR=$(LEVELS_SDC_DIR) LEVELS_SPEF_WARNINGS=$(LEVELS_SPEF_WARNINGS) LEVELS_UNANNOTATED=$(LEVELS_UNANNOTATED) \
+	LEVELS_SDC_DIR=$(LEVELS_SDC_DIR) LEVELS_SHIFT_SCAN_ENABLE=$(LEVELS_SHIFT_SCAN_ENABLE) LEVELS_SPEF_WARNINGS=$(LEVELS_SPEF_WARNINGS) LEVELS_UNANNOTATED=$(LEVELS_UNANNOTATED) \
 	LEVELS_CORE_WINDOW='$(LEVELS_CORE_WINDOW)' LEVELS_CORE_MEAN='$(LEVELS_CORE_MEAN)' \
 	LEVELS_RX_WINDOW='$(LEVELS_RX_WINDOW)' LEVELS_PORT_WINDOW=$(LEVELS_PORT_WINDOW) \
 	sta -no_init -exit -threads 1

@@ -18,13 +18,14 @@ top_eco3 = cd $(FLOW_HOME) && FLOW_VARS=$(call flow_vars,giglio_pfc) ECO_SCRIPTS
 	openroad -no_init -exit -threads $(FLOW_CORES)
 
 # Flat timing of the second round misses, so its exit status is not read here; eco_third.tcl
-# stops if a boundary file is missing or cut short.
+# stops if a boundary file is missing or cut short. The round was run with shift-mode timing under
+# the mode's case analysis on scan_en, which its flat timing keeps here (see load_flat.tcl).
 giglio_pfc-eco3: giglio_pfc-eco2
 	$(call stamp,giglio_pfc)
 	MAKEFLAGS= $(top_orfs) vars
 	mkdir -p $(top_eco3_results) $(top_eco3_flat)
 	rm -f $(top_eco3_results)/eco_blocked_nets.txt $(top_eco3_results)/eco_route_restart $(top_eco3_flat)/*_boundary_needs.txt
-	-$(MAKE) -j4 -k flat-timing LEVELS_TOP=$(top_eco2_results) LEVELS_BUILD=$(top_eco3_flat)
+	-$(MAKE) -j4 -k flat-timing LEVELS_TOP=$(top_eco2_results) LEVELS_BUILD=$(top_eco3_flat) LEVELS_SHIFT_SCAN_ENABLE=case
 	$(top_eco3) $(FLOW_DIR)/giglio_pfc/eco_third_shift.tcl
 	$(call eco_attempts,$(top_eco3) $(FLOW_DIR)/giglio_pfc/eco_third.tcl,$(top_eco3_results))
 	cp $(top_eco_results)/6_1_fill.sdc $(top_eco3_results)/6_1_fill.sdc

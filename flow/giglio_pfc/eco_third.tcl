@@ -46,6 +46,8 @@ if {[dict size $scan_shift] != 4 || [llength $scan_chains] != 12} {
 # SS, half of it at FF): later registers in a partition need more delay on paths into it and
 # less on paths out of it. The pins are found on the second round's nets, before the edits
 # below move any of them.
+# ECO_BOUNDARY_MARGIN (ps) is the slack that these pins are given; the third round gave 5 ps.
+set boundary_margin [expr {[info exists ::env(ECO_BOUNDARY_MARGIN)] ? $::env(ECO_BOUNDARY_MARGIN) : 5.0}]
 set boundary_needs {}
 proc boundary_need {name need} {
   upvar boundary_needs needs
@@ -81,11 +83,11 @@ foreach mode {func shift} {
         if {[link_net $net]} continue
         foreach load [$net getITerms] {
           if {[[$load getInst] getName] ne $partition || [$load getIoType] ne "INPUT"} continue
-          boundary_need [$load getName] [expr {(5.0 - $slack + $moved) * $scale}]
+          boundary_need [$load getName] [expr {($boundary_margin - $slack + $moved) * $scale}]
           incr count
         }
       } else {
-        boundary_need [$iterm getName] [expr {(5.0 - $slack - $moved) * $scale}]
+        boundary_need [$iterm getName] [expr {($boundary_margin - $slack - $moved) * $scale}]
         incr count
       }
     }

@@ -5,6 +5,21 @@
 source $::env(FLOW_VARS)
 source $::env(ECO_SCRIPTS)/eco_edits.tcl
 load_routed $::env(ECO_BASE)/6_final.odb $::env(ECO_BASE)/6_final.spef $::env(ECO_SHIFT_SDC)
+# Scan enable and hold margin
+# With the mode's case analysis on scan_en, OpenSTA leaves every register behind a clock gate
+# untimed (see flow/levels/load_flat.tcl); ECO_SHIFT_SCAN_ENABLE=free times them. The third
+# round ran with the case analysis and a margin of 5 ps. With two corners loaded, the port
+# budgets' reference register is the one nearest the mean at both, which put the APB inputs'
+# launch 7.6 ps later at SS than sign-off's reference did on the third round's layout: a round
+# that times those inputs needs a margin over that (ECO_SHIFT_MARGIN, ps).
+set scan_enable [expr {[info exists ::env(ECO_SHIFT_SCAN_ENABLE)] ? $::env(ECO_SHIFT_SCAN_ENABLE) : "case"}]
+switch -- $scan_enable {
+  free { unset_case_analysis [get_ports scan_en] }
+  case {}
+  default { utl::error FLW 963 "ECO_SHIFT_SCAN_ENABLE is $scan_enable, not free or case" }
+}
+set shift_margin [expr {[info exists ::env(ECO_SHIFT_MARGIN)] ? $::env(ECO_SHIFT_MARGIN) : 5.0}]
+puts "Shift session: scan_en $scan_enable, hold margin $shift_margin ps"
 set block [ord::get_db_block]
 set db [ord::get_db]
 report_worst_slack -min -digits 1
@@ -12,7 +27,7 @@ set plan [open $::env(ECO_RESULTS)/eco_third_plan.txt w]
 
 # Shift hold plan, timed on the extracted wires. The edits below change only the partitions'
 # scan clock pins, which the top's own timing does not see through the partitions' views.
-set needs [write_shift_needs $plan]
+set needs [write_shift_needs $plan $shift_margin]
 puts "Third round shift plan: [dict size $needs] endpoints to delay"
 
 set partitions {u_channel0 u_channel1 u_channel2 u_channel3}

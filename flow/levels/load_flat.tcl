@@ -103,6 +103,24 @@ if {$read} {
 set sdc_warnings [count_warnings ${prefix}_sdc.log]
 if {$sdc_warnings > 0} { fail "$sdc_warnings warnings while reading $sdc" }
 
+# Scan enable in shift mode
+# The library's clock gates (ICGx*) carry their clock arc under the condition
+# (ENA) + (!ENA * SE). Once the mode's case analysis holds SE at 1, OpenSTA passes no rising edge
+# through the gate, and every register behind a clock gate goes untimed in shift mode: the
+# sign-off runs of the seventh pass reported shift hold misses at such registers (APB
+# configuration and counter index registers) that this check did not see. With scan_en free, the
+# gates pass the clock and those registers are timed. In the RTL scan_en reaches only the clock
+# gates' test enables, and the scan insertion joins it to the scan flops' SE pins, whose D and SI
+# hold checks the sign-off's shift reports show as well. LEVELS_SHIFT_SCAN_ENABLE=case keeps
+# the mode's case analysis, as the check read it up to the top's third ECO round.
+if {$mode eq "shift"} {
+  switch -- $::env(LEVELS_SHIFT_SCAN_ENABLE) {
+    free { unset_case_analysis [get_ports scan_en] }
+    case {}
+    default { puts "FAIL LEVELS_SHIFT_SCAN_ENABLE is $::env(LEVELS_SHIFT_SCAN_ENABLE), not free or case"; exit 1 }
+  }
+}
+
 # Partition exceptions, named from the top
 # At the top the partitions are timed by their views, so the top's constraints carry none of the
 # partition's own exceptions. These repeat them with the same reasons.

@@ -186,14 +186,18 @@ proc setup_slack {iterm} {
 # Shift hold plan
 # Each endpoint that still misses hold in shift gets a delay need in FF ps, written to the plan
 # as a hold line; the needs are returned. A miss at SS needs half as much at FF, since the cells
-# take about twice as long there.
-proc write_shift_needs {plan {margin 5.0}} {
+# take about twice as long there. Paths from the top's input ports are given port_margin, and
+# the others margin (see eco_third_shift.tcl).
+proc write_shift_needs {plan {margin 5.0} {port_margin ""}} {
+  if {$port_margin eq ""} { set port_margin $margin }
   set needs {}
   foreach corner $::env(CORNERS) {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max [expr {max($margin, $port_margin)}] -group_path_count 100000 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
       if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} continue
-      set need [expr {$margin - [get_property $path slack]}]
+      set limit [expr {[[get_property $path startpoint] is_top_level_port] ? $port_margin : $margin}]
+      set need [expr {$limit - [get_property $path slack]}]
+      if {$need <= 0.0} continue
       if {$corner eq "slow"} {
         set need [expr {$need / 2.0}]
       }

@@ -4,9 +4,10 @@
 # mode's case analysis, under which OpenSTA times no register behind a clock gate (see
 # flow/levels/load_flat.tcl), so its plan missed the shift hold misses that sign-off then found
 # at the APB registers and the counter index crossing. Here the shift session and the flat
-# timing of both levels leave scan_en free. The shift session's margin is 12 ps, over the 7.6 ps
-# by which its two-corner port budget reference put the APB inputs' launch later than sign-off's
-# at SS; the partitions' edges are given 8 ps, over the few ps that a new route moves a path.
+# timing of both levels leave scan_en free. The shift session gives paths from the top's input
+# ports 12 ps, over the 7.6 ps by which its two-corner port budget reference put the APB inputs'
+# launch later than sign-off's at SS, and the others 5 ps, as the earlier rounds did; the
+# partitions' edges are given 8 ps, over the few ps that a new route moves a path.
 # No edit of this round moves a partition's scan clock, so the flat files need no correction.
 .PHONY: giglio_pfc-eco4
 top_eco4_results = $(FLOW_WORK)/results/asap7/giglio_pfc/eco4
@@ -16,7 +17,7 @@ top_eco4 = cd $(FLOW_HOME) && FLOW_VARS=$(call flow_vars,giglio_pfc) ECO_SCRIPTS
 	ECO_BASE=$(top_eco3_results) ECO_RESULTS=$(top_eco4_results) ECO_FLAT=$(top_eco4_flat) \
 	ECO_FUNC_SDC=$(abspath $(FLOW_DIR)/../constraints/giglio_pfc.func.sdc) \
 	ECO_SHIFT_SDC=$(abspath $(FLOW_DIR)/../constraints/giglio_pfc.shift.sdc) \
-	ECO_SHIFT_SCAN_ENABLE=free ECO_SHIFT_MARGIN=12.0 ECO_BOUNDARY_MARGIN=8.0 \
+	ECO_SHIFT_SCAN_ENABLE=free ECO_SHIFT_MARGIN=5.0 ECO_SHIFT_PORT_MARGIN=12.0 ECO_BOUNDARY_MARGIN=8.0 \
 	openroad -no_init -exit -threads $(FLOW_CORES)
 
 # Flat timing of the third round misses, so its exit status is not read here; eco_third.tcl

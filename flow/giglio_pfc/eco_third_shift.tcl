@@ -11,7 +11,8 @@ load_routed $::env(ECO_BASE)/6_final.odb $::env(ECO_BASE)/6_final.spef $::env(EC
 # round ran with the case analysis and a margin of 5 ps. With two corners loaded, the port
 # budgets' reference register is the one nearest the mean at both, which put the APB inputs'
 # launch 7.6 ps later at SS than sign-off's reference did on the third round's layout: a round
-# that times those inputs needs a margin over that (ECO_SHIFT_MARGIN, ps).
+# that times those inputs gives paths from the top's input ports a margin over that
+# (ECO_SHIFT_PORT_MARGIN, ps), and the others ECO_SHIFT_MARGIN.
 set scan_enable [expr {[info exists ::env(ECO_SHIFT_SCAN_ENABLE)] ? $::env(ECO_SHIFT_SCAN_ENABLE) : "case"}]
 switch -- $scan_enable {
   free { unset_case_analysis [get_ports scan_en] }
@@ -19,7 +20,8 @@ switch -- $scan_enable {
   default { utl::error FLW 963 "ECO_SHIFT_SCAN_ENABLE is $scan_enable, not free or case" }
 }
 set shift_margin [expr {[info exists ::env(ECO_SHIFT_MARGIN)] ? $::env(ECO_SHIFT_MARGIN) : 5.0}]
-puts "Shift session: scan_en $scan_enable, hold margin $shift_margin ps"
+set port_margin [expr {[info exists ::env(ECO_SHIFT_PORT_MARGIN)] ? $::env(ECO_SHIFT_PORT_MARGIN) : $shift_margin}]
+puts "Shift session: scan_en $scan_enable, hold margin $shift_margin ps, $port_margin ps from input ports"
 set block [ord::get_db_block]
 set db [ord::get_db]
 report_worst_slack -min -digits 1
@@ -27,7 +29,7 @@ set plan [open $::env(ECO_RESULTS)/eco_third_plan.txt w]
 
 # Shift hold plan, timed on the extracted wires. The edits below change only the partitions'
 # scan clock pins, which the top's own timing does not see through the partitions' views.
-set needs [write_shift_needs $plan $shift_margin]
+set needs [write_shift_needs $plan $shift_margin $port_margin]
 puts "Third round shift plan: [dict size $needs] endpoints to delay"
 
 set partitions {u_channel0 u_channel1 u_channel2 u_channel3}

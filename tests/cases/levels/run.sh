@@ -36,6 +36,8 @@ expect dropped_nets "FAIL [0-9]+ loaded nets have no parasitics" flat-timing-fun
   LEVELS_PARTITION_NETLIST=$partition/6_final.v LEVELS_PARTITION_SPEF=$build/dropped/6_final.spef"
 expect tight_setup "FAIL setup WNS" flat-timing-func-slow LEVELS_BUILD="$build/tight_setup" \
   LEVELS_SDC_DIR="$here/tight_setup"
+expect scan_enable_switch "FAIL LEVELS_SHIFT_SCAN_ENABLE is held, not free or case" flat-timing-shift-slow \
+  LEVELS_BUILD="$build/scan_enable_switch" LEVELS_SHIFT_SCAN_ENABLE=held
 
 # Clock insertion with the return clocks' window moved 100 ps later
 expect rx_window_shifted "FAIL ch[0-3]_rx_clk at .* outside 410 to 490 ps" clock-levels-slow \

@@ -4,9 +4,9 @@ SIGNOFF_JOBS ?= 6
 CHECK_BUILD ?= build/check
 
 # The partition's finished layout is its second ECO round (flow/pfc_channel/eco_second.mk), the
-# top's its third (flow/giglio_pfc/eco_third.mk).
+# top's its fourth (flow/giglio_pfc/eco_fourth.mk).
 PFC_CHANNEL_VARIANT ?= eco2
-GIGLIO_PFC_VARIANT ?= eco3
+GIGLIO_PFC_VARIANT ?= eco4
 include flow/flow.mk
 include flow/pfc_channel/eco_second.mk
 include flow/giglio_pfc/eco_second.mk
@@ -64,10 +64,10 @@ signoff: signoff-pfc_channel signoff-giglio_pfc signoff-checks
 signoff-pfc_channel: giglio_pfc-partition
 	signoff run signoff/pfc_channel.toml -j $(SIGNOFF_JOBS)
 
-signoff-giglio_pfc: giglio_pfc-eco3 signoff-pfc_channel
+signoff-giglio_pfc: giglio_pfc-eco4 signoff-pfc_channel
 	signoff run signoff/giglio_pfc.toml -j $(SIGNOFF_JOBS) -D variant=$(GIGLIO_PFC_VARIANT)
 
-signoff-checks: giglio_pfc-eco3
+signoff-checks: giglio_pfc-eco4
 	$(MAKE) -k pfc_channel-views-check pfc_channel-lane-skew pfc_channel-check scan-shift xcheck \
 	  levels BENCH_REPORT=build/signoff/giglio_pfc/report.json
 

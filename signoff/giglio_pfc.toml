@@ -6,7 +6,7 @@ patience = 3
 
 [vars]
 stage = "6_final"
-variant = "eco3"
+variant = "eco4"
 flow = "build/flow"
 partition = "build/flow/results/asap7/pfc_channel/eco2"
 slow_view = "pfc_channel_slow"

@@ -12,6 +12,7 @@ include flow/pfc_channel/eco_second.mk
 include flow/giglio_pfc/eco_second.mk
 include flow/giglio_pfc/eco_third.mk
 include flow/giglio_pfc/eco_fourth.mk
+include flow/giglio_pfc/eco_fifth.mk
 -include model/Makefile.model
 
 LEVELS = pfc_channel giglio_pfc

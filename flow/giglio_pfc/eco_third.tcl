@@ -132,7 +132,8 @@ foreach {partition master cells} $scan_chains {
 
 # Hold, in function mode, then the shift plan's misses and the boundary's, each where the
 # function mode cells have not already given enough (see eco_edits.tcl)
-set hold [hold_rounds 5.0]
+# ECO_HOLD_MARGIN (ps) is the function mode's hold margin; the third round gave 5 ps.
+set hold [hold_rounds [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5.0}]]
 dict for {name need} $boundary_needs {
   if {![dict exists $shift_needs $name] || [dict get $shift_needs $name] < $need} {
     dict set shift_needs $name $need
@@ -151,4 +152,8 @@ if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)]} {
 }
 eco_place $before
 source $::env(PRE_DETAIL_ROUTE_TCL)
-eco_finish $before $::env(ECO_BASE)/5_route_drc.rpt $::env(ECO_RESULTS) signal
+# ECO_ROUTE_SCOPE: signal routes every signal net again, as the third round did; changed routes
+# only the nets of new, resized and moved cells (see eco_route.tcl).
+set scope [expr {[info exists ::env(ECO_ROUTE_SCOPE)] ? $::env(ECO_ROUTE_SCOPE) : "signal"}]
+if {$scope ni {signal changed}} { utl::error FLW 964 "ECO_ROUTE_SCOPE is $scope, not signal or changed" }
+eco_finish $before $::env(ECO_BASE)/5_route_drc.rpt $::env(ECO_RESULTS) $scope

@@ -391,6 +391,26 @@ the stage did not produce that figure.
      - 0 router violations; drc and lvs pass
      - 68.6%
      - ``seventh_pass.rst``
+   * - ``giglio_pfc``
+     - eighth pass, fourth ECO round (``scan_en`` free in shift), first attempt, 0b932cb
+     - detailed route, stopped
+     - \-
+     - \-
+     - 12 ps shift margin everywhere: 3,760 endpoints, 6,459 delay cells
+     - \-
+     - \-
+     - \-
+     - ``eighth_pass.rst``
+   * - ``giglio_pfc``
+     - eighth pass, fourth ECO round on the third round's layout, e9929cf (variant at 79914c1)
+     - ECO route (0 violations), finish and sign-off
+     - -63.2 finish; -86.5 sign-off (``mc_ready``)
+     - -2,470.4
+     - -1.7 FF in func (2 endpoints); -0.9 SS and -1.7 FF in shift (2 each)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 68.8%
+     - ``eighth_pass.rst``
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each level, written by
 ``signoff run --record``, which the ``record`` check compares later runs with.

@@ -151,16 +151,16 @@ views, the top's picture and both levels' hand-off (``build/handoff``).
 Fifth round (commit 124cd7c), not yet measured
 ----------------------------------------------
 
-``make giglio_pfc-eco5`` runs the third round's scripts once more, on the fourth round's
-layout, with 4 ps margins (12 ps from input ports) and a route of the changed nets only, aimed
-at the last hold misses. Its first run's function session planned 22 hold cells, 20 for shift and 12 pins
-on the partitions' edges: 42 changed cells, 84 nets. The first run was stopped by the kernel's
-out-of-memory killer in the router's second iteration, while an unintended OpenROAD session of
-the third round ran beside it: a ``make -n`` of the round rules, made to compare a shared make
-recipe for the three rounds, ran the recipe's sessions, since that recipe named ``$(MAKE)``.
-That session was stopped before it wrote anything but the third round's shift plan, which it
-wrote again with the same 137 endpoints; the shared recipe was not kept. The fifth round was
-started again; it has no figures at this record's commit.
+``make giglio_pfc-eco5`` runs the third round's scripts once more, on the fourth round's layout,
+with 4 ps margins (12 ps from input ports) and a route of the changed nets only, aimed at the
+last hold misses. Its first run's function session planned 22 hold cells, 20 for shift and 12
+pins on the partitions' edges: 42 changed cells, 84 nets. The first run was stopped by the
+kernel's out-of-memory killer in the router's second iteration, while an unintended OpenROAD
+session of the third round ran beside it: a ``make -n`` of the round rules, made to compare a
+shared make recipe for the three rounds, ran the recipe's sessions, since that recipe named
+``$(MAKE)``. That session was stopped before it wrote anything but the third round's shift plan,
+which it wrote again with the same 137 endpoints; the shared recipe was not kept. The fifth
+round was started again; it has no figures at this record's commit.
 
 Still open after the fourth round
 ---------------------------------

@@ -114,7 +114,8 @@ Own checks on the fourth round (``make`` targets with the variant ``eco4``, comm
 Sign-off of the fourth round
 ----------------------------
 
-``signoff run signoff/giglio_pfc.toml -j 6 --record`` at commit 79914c1: SIGNOFF OPEN, 26 passed; open: slack, clocks, levels. No check failed.
+``signoff run signoff/giglio_pfc.toml -j 6 --record`` at commit 79914c1: SIGNOFF OPEN, 26
+passed; open: slack, clocks, levels. No check failed.
 
 - slack, 32 of 42 items pass:
 

@@ -149,19 +149,30 @@ passed; open: slack, clocks, levels. No check failed.
 ``make giglio_pfc-views``, ``make pictures`` and ``make handoff`` then wrote the fourth round's
 views, the top's picture and both levels' hand-off (``build/handoff``).
 
-Fifth round (commit 124cd7c), not yet measured
-----------------------------------------------
+Fifth round (commit 124cd7c), measured for slack only
+-----------------------------------------------------
 
-``make giglio_pfc-eco5`` runs the third round's scripts once more, on the fourth round's layout,
-with 4 ps margins (12 ps from input ports) and a route of the changed nets only, aimed at the
-last hold misses. Its first run's function session planned 22 hold cells, 20 for shift and 12
-pins on the partitions' edges: 42 changed cells, 84 nets. The first run was stopped by the
-kernel's out-of-memory killer in the router's second iteration, while an unintended OpenROAD
-session of the third round ran beside it: a ``make -n`` of the round rules, made to compare a
-shared make recipe for the three rounds, ran the recipe's sessions, since that recipe named
-``$(MAKE)``. That session was stopped before it wrote anything but the third round's shift plan,
-which it wrote again with the same 137 endpoints; the shared recipe was not kept. The fifth
-round was started again; it has no figures at this record's commit.
+``make -o giglio_pfc-eco -o giglio_pfc-eco2 -o giglio_pfc-eco3 -o giglio_pfc-eco4
+giglio_pfc-eco5 PARTITION_VIEWS=build/flow/partition_views_s13 FLOW_CORES=12`` runs the third
+round's scripts once more, on the fourth round's layout, with 4 ps margins (12 ps from input
+ports) and a route of the changed nets only, aimed at the last hold misses.
+
+- A first run was stopped by the kernel's out-of-memory killer in the router's second
+  iteration, while an unintended OpenROAD session of the third round ran beside it: a ``make
+  -n`` of the round rules, made to compare a shared make recipe for the three rounds, ran the
+  recipe's sessions, since that recipe named ``$(MAKE)``. That session was stopped before it
+  wrote anything but the third round's shift plan, which it wrote again with the same 137
+  endpoints; the shared recipe was not kept.
+- The second run: 37 shift endpoints, 12 pins on the partitions' edges; hold rounds of 22 and 0
+  cells, then 20 for shift and the edges; 42 changed cells, 84 nets routed again. Detailed
+  route 49 min on 12 threads, peak 32.3 GB; violations 2,132 → 2,075 → 2,074 → 11 → 0. Finish
+  report: -63.65 ps WNS, -2,618.3 ps TNS (fourth round -63.24 ps, -2,470.4 ps).
+- ``signoff run signoff/giglio_pfc.toml --only slack -D variant=eco5`` (own ``--out``): 35 of
+  42 items pass. Every hold item passes, in both modes at SS, TT and FF. Setup is -87.3 ps at
+  SS (``mc_ready``, 170 endpoints; fourth round -86.5 ps, 158), and the request lanes' tool rows
+  read as in the fourth round.
+- The round's full sign-off (clocks, drc, lvs and the rest) and our own checks on it have not
+  been run, so the fourth round stays the finished layout that the README's figures give.
 
 Still open after the fourth round
 ---------------------------------
@@ -169,7 +180,7 @@ Still open after the fourth round
 - ``mc_ready`` setup (-86.5 ps) and port skew at the sample registers: a rebuild (merge
   placement or the sample enable in RTL).
 - Hold misses of up to 1.7 ps on two endpoints at FF and 0.9 ps on two at SS in shift: the
-  fifth round.
+  fifth round passes every hold item in sign-off's slack check; its full sign-off is to come.
 - Clock slew at TT (12 pins at up to 61.2 ps) at merge lane 0's FIFO entry 7: a leaf nearer its
   registers, or a larger one, in a later round.
 - The partitions' input pins without a transition limit (scan_in up to 1,103.2 ps at SS in the

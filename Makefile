@@ -225,9 +225,11 @@ $(handoff_partition_views) &: $(handoff_partition)/6_final.odb
 $(handoff_top_views) &: $(handoff_top)/6_final.odb $(foreach corner,$(HANDOFF_CORNERS),$(abspath $(PARTITION_VIEWS))/pfc_channel_$(corner).lib)
 	$(MAKE) giglio_pfc-views
 
+# The report is handed off with its misses: the lane skew target fails on a figure over its limit,
+# and handoff-pfc_channel then checks that each corner's session reached its verdict.
 $(handoff_lane_skew): $(handoff_partition)/6_final.odb $(handoff_partition)/6_final.spef
 	mkdir -p $(dir $@)
-	$(MAKE) pfc_channel-lane-skew
+	$(MAKE) pfc_channel-lane-skew || test -s $@
 
 # $(1) level: check every piece, then copy each
 define handoff_copy
@@ -269,16 +271,19 @@ handoff_spef_note = The SPEF is the only RC corner of the ASAP7 platform, whose 
 	(rcx_patterns.rules) hold a single extraction model. The flow's final report extracts it once, \
 	and it goes with the slow, typical and fast libraries alike.
 
-# The flow's lane skew target pipes its sessions through tee, so a failed session is caught here.
+# Each corner of the lane skew report must have its figures and its verdict, PASS or FAIL with the
+# number of misses; a session that stopped before its verdict fails the hand-off.
 handoff-pfc_channel: $(handoff_partition_views) $(handoff_lane_skew)
 	$(call handoff_copy,pfc_channel)
 	cd $(HANDOFF_BUILD)/pfc_channel.partial && \
-	grep -E '^(corner|core_clk|rx_clk|return|request) ' pfc_channel_lane_skew.txt > lane_skew.partial && \
+	grep -E '^(corner|core_clk|rx_clk|return|request|lane skew) ' pfc_channel_lane_skew.txt > lane_skew.partial && \
 	mv lane_skew.partial pfc_channel_lane_skew.txt
 	report=$(HANDOFF_BUILD)/pfc_channel.partial/pfc_channel_lane_skew.txt; \
 	for corner in slow fast; do \
-	  test "$$(sed -n "/^corner $$corner,/,/^request /p" $$report | grep -c -E '^(return|request) ')" = 2 || \
+	  test "$$(sed -n "/^corner $$corner,/,/^lane skew $$corner: /p" $$report | grep -c -E '^(return|request) ')" = 2 || \
 	    { echo "handoff: pfc_channel: the lane skew report has no return and request lines at $$corner"; exit 1; }; \
+	  grep -q -E "^lane skew $$corner: (PASS|FAIL, [0-9]+ figures over their limits)$$" $$report || \
+	    { echo "handoff: pfc_channel: the lane skew session at $$corner gave no verdict"; exit 1; }; \
 	done
 	$(call handoff_manifest,pfc_channel)
 	{ echo; echo "$(handoff_spef_note)"; \

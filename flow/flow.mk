@@ -146,17 +146,37 @@ pfc_channel-views-check:
 pfc_channel-abstract: pfc_channel-place
 	$(MAKE) pfc_channel-views VIEW_STAGE=3_3_place_gp PFC_CHANNEL_VARIANT=base
 
-# Clock insertion and skew, and lane skew of both links, at SS and FF
+# Clock insertion and skew, and lane skew of both links, at SS and FF, each figure against its
+# limit: port registers within 25 ps of their clock's mean, the return link's clock minus data
+# spread within 40 ps, the request lanes within 6.8 ps late and 27 ps early of txc after
+# uncertainty. Both corners always run; a miss or a failed session fails the target, and the
+# report keeps each session's output with a closing line that says which.
 LANE_SKEW_STAGE ?= 6_final
+LANE_SKEW_PORT ?= 25
+LANE_SKEW_SPREAD ?= 40
+LANE_SKEW_LATE ?= 6.8
+LANE_SKEW_EARLY ?= -27
+lane_skew_report = $(FLOW_WORK)/reports/asap7/pfc_channel/base/lane_skew_$(LANE_SKEW_STAGE).txt
 
 pfc_channel-lane-skew:
 	$(call orfs,pfc_channel) vars
+	mkdir -p $(dir $(lane_skew_report))
+	rm -f $(lane_skew_report)
+	status=0; \
 	for corner in slow fast; do \
 	  FLOW_VARS=$(call flow_vars,pfc_channel) LANE_SKEW_CORNER=$$corner \
 	  LANE_SKEW_ODB=$(pfc_channel_results)/$(LANE_SKEW_STAGE).odb \
 	  LANE_SKEW_SPEF=$(wildcard $(pfc_channel_results)/$(LANE_SKEW_STAGE).spef) \
-	  openroad -no_init -exit -threads 1 $(FLOW_DIR)/lane_skew.tcl || exit 1; \
-	done | tee $(FLOW_WORK)/reports/asap7/pfc_channel/base/lane_skew_$(LANE_SKEW_STAGE).txt
+	  LANE_SKEW_PORT=$(LANE_SKEW_PORT) LANE_SKEW_SPREAD=$(LANE_SKEW_SPREAD) \
+	  LANE_SKEW_LATE=$(LANE_SKEW_LATE) LANE_SKEW_EARLY=$(LANE_SKEW_EARLY) \
+	  openroad -no_init -exit -threads 1 $(FLOW_DIR)/lane_skew.tcl > $(lane_skew_report).$$corner 2>&1; \
+	  result=$$?; cat $(lane_skew_report).$$corner >> $(lane_skew_report); \
+	  if [ $$result -ne 0 ]; then \
+	    status=1; echo "lane skew $$corner: session exit status $$result" >> $(lane_skew_report); \
+	  fi; \
+	done; \
+	grep -E '^(corner|core_clk|rx_clk|return|request|lane skew) ' $(lane_skew_report); \
+	exit $$status
 
 # Top
 .PHONY: giglio_pfc-synth giglio_pfc-floorplan giglio_pfc-place giglio_pfc-check giglio_pfc-partition

@@ -1,5 +1,34 @@
 # Clock insertion, skew and link lane skew of a placed or routed partition, one corner a session
+#
+# Each figure is held to its limit from the environment: LANE_SKEW_PORT (ps from the clock's mean
+# for a port register), LANE_SKEW_SPREAD (return link clock minus data spread, ps) and
+# LANE_SKEW_LATE and LANE_SKEW_EARLY (request lanes against txc at the pins, ps). A miss prints a
+# FAIL line, and the session then exits with status 1 after its last figure; an unset limit, a
+# clock or link with nothing to measure, or an error stops the session with status 1 too.
 source $::env(FLOW_VARS)
+foreach name {LANE_SKEW_PORT LANE_SKEW_SPREAD LANE_SKEW_LATE LANE_SKEW_EARLY} {
+  if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+    puts "lane skew: FAIL, no numeric limit $name"
+    exit 1
+  }
+}
+set port_limit $::env(LANE_SKEW_PORT)
+set spread_limit $::env(LANE_SKEW_SPREAD)
+set late_limit $::env(LANE_SKEW_LATE)
+set early_limit $::env(LANE_SKEW_EARLY)
+set misses 0
+
+proc miss {text} {
+  puts "lane skew: FAIL, $text"
+  incr ::misses
+}
+
+proc require {values what} {
+  if {[llength $values] == 0} {
+    puts "lane skew: FAIL, no $what to measure"
+    exit 1
+  }
+}
 set corner $::env(LANE_SKEW_CORNER)
 set level [dict get {slow SLOW fast FAST} $corner]
 define_corners $corner
@@ -95,11 +124,18 @@ foreach clock {core_clk rx_clk} {
     lappend latencies $value
     if {[dict exists $port_registers [[sta::sta_to_db_inst $cell] getName]]} { lappend port_latencies $value }
   }
+  require $latencies "$clock sinks"
+  require $port_latencies "$clock port registers"
   set average [mean $latencies]
+  set port_early [expr {[tcl::mathfunc::min {*}$port_latencies] - $average}]
+  set port_late [expr {[tcl::mathfunc::max {*}$port_latencies] - $average}]
   puts [format "%-8s %5d sinks  insertion %.1f to %.1f, mean %.1f ps  skew %.1f ps  %d port registers %+.1f to %+.1f ps from the mean" \
     $clock [llength $latencies] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $average \
     [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}] [llength $port_latencies] \
-    [expr {[tcl::mathfunc::min {*}$port_latencies] - $average}] [expr {[tcl::mathfunc::max {*}$port_latencies] - $average}]]
+    $port_early $port_late]
+  if {$port_early < -$port_limit || $port_late > $port_limit} {
+    miss [format "%s port registers %+.1f to %+.1f ps from the mean, limit %.1f ps" $clock $port_early $port_late $port_limit]
+  }
 }
 
 # Return link: clock minus data at the capture flops
@@ -111,21 +147,42 @@ foreach pin [get_pins -hierarchical u_return_link.u_capture/*/D] {
     [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]]
   lappend differences [expr {$clock - $data}]
 }
+require $differences "return link capture flops"
+set spread [expr {[tcl::mathfunc::max {*}$differences] - [tcl::mathfunc::min {*}$differences]}]
 puts [format "return   %5d capture flops  clock minus data %.1f to %.1f ps  spread %.1f ps" [llength $differences] \
-  [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences] \
-  [expr {[tcl::mathfunc::max {*}$differences] - [tcl::mathfunc::min {*}$differences]}]]
+  [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences] $spread]
+if {$spread > $spread_limit} {
+  miss [format "return link clock minus data spread %.1f ps, limit %.1f ps" $spread $spread_limit]
+}
 
 # Request link: each lane against txc at the pins, with OCV and uncertainty, from the timer's
-# slack. The window the SDC leaves is 35 - 28.2 = 6.8 ps late and 35 - 8 = 27 ps early.
+# slack. The window the SDC leaves is 35 - 28.2 = 6.8 ps late and 35 - 8 = 27 ps early, so a lane
+# meets LANE_SKEW_LATE = 6.8 and LANE_SKEW_EARLY = -27 exactly when it meets the SDC.
 set late {}
 set early {}
 foreach port [get_ports tx_lane*] {
   set setup [lindex [find_timing_paths -to $port -path_delay max] 0]
-  lappend late [expr {6.8 - [get_property $setup slack]}]
   set hold [lindex [find_timing_paths -to $port -path_delay min] 0]
+  if {$setup eq "" || $hold eq ""} {
+    puts "lane skew: FAIL, no timed path to [get_full_name $port]"
+    exit 1
+  }
+  lappend late [expr {6.8 - [get_property $setup slack]}]
   lappend early [expr {[get_property $hold slack] - 27.0}]
 }
+require $late "request lanes"
+set latest [tcl::mathfunc::max {*}$late]
+set earliest [tcl::mathfunc::min {*}$early]
 set txc [get_pins -of_objects [get_nets txc] -filter "direction == output"]
-puts [format "request  %5d lanes  txc %.1f ps after core_clk  lane minus txc: latest %.1f ps (window 6.8), earliest %.1f ps (window -27)" \
+puts [format "request  %5d lanes  txc %.1f ps after core_clk  lane minus txc: latest %.1f ps (window %.1f), earliest %.1f ps (window %.1f)" \
   [llength $late] [mid [list [get_property $txc arrival_min_rise] [get_property $txc arrival_max_rise]]] \
-  [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]]
+  $latest $late_limit $earliest $early_limit]
+if {$latest > $late_limit || $earliest < $early_limit} {
+  miss [format "request lanes %+.1f / %+.1f ps against txc, window %+.1f / %+.1f ps" $latest $earliest $late_limit $early_limit]
+}
+
+if {$misses > 0} {
+  puts "lane skew $corner: FAIL, $misses figures over their limits"
+  exit 1
+}
+puts "lane skew $corner: PASS"

@@ -23,8 +23,9 @@ LEVELS = pfc_channel giglio_pfc
 cases:
 	$(PYTHON) model/gen_cases.py
 
+# The test module is named, since a discovery that finds no test file passes.
 model-test:
-	$(PYTHON) -m unittest discover -s model
+	$(PYTHON) -m unittest model/test_model.py
 
 # Lock, design and bench at each level
 function: $(LEVELS:%=function-%)
@@ -127,7 +128,13 @@ levels_sta = $(LEVELS_INPUTS) FLOW_VARS=$(call flow_vars,pfc_channel) LEVELS_REP
 	LEVELS_CORE_WINDOW='$(LEVELS_CORE_WINDOW)' LEVELS_CORE_MEAN='$(LEVELS_CORE_MEAN)' \
 	LEVELS_RX_WINDOW='$(LEVELS_RX_WINDOW)' LEVELS_PORT_WINDOW=$(LEVELS_PORT_WINDOW) \
 	sta -no_init -exit -threads 1
-levels_summary = grep -E '^(flat|instances|parasitics|boundary|link|clock|port|core_clk|ch[0-3]_rx_clk|apb_clk|FAIL|FLAT|CLOCK)'
+levels_summary = grep -E '^(flat|instances|parasitics|boundary|link|clock|port|core_clk|ch[0-3]_rx_clk|apb_clk|FAIL|FLAT|CLOCK|Error)'
+
+# $(1) session log, $(2) the opening words of its verdict. A session passes only with exit status
+# 0 and its PASS line; one that failed or stopped without a FAIL line of its own gets one here.
+levels_verdict = grep -q -x -E '$(2) .*PASS' $(1) && [ $$status -eq 0 ] || { \
+	  status=1; grep -q '^FAIL ' $(1) || \
+	  echo "FAIL $(2): the session failed or stopped without a FAIL line, see $(1)"; }
 
 .PHONY: levels levels-vars flat-timing clock-levels final-layout bench-figures levels-bad-inputs
 
@@ -145,14 +152,16 @@ flat-timing: flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow 
 flat-timing-%: levels-vars
 	status=0; LEVELS_MODE=$(word 1,$(subst -, ,$*)) LEVELS_CORNER=$(word 2,$(subst -, ,$*)) \
 	  $(levels_sta) flow/levels/flat_timing.tcl > $(LEVELS_BUILD)/flat_$*.log 2>&1 || status=1; \
-	$(levels_summary) $(LEVELS_BUILD)/flat_$*.log; exit $$status
+	$(levels_summary) $(LEVELS_BUILD)/flat_$*.log; \
+	$(call levels_verdict,$(LEVELS_BUILD)/flat_$*.log,FLAT TIMING); exit $$status
 
 clock-levels: clock-levels-slow clock-levels-fast
 
 clock-levels-%: levels-vars
 	status=0; LEVELS_MODE=func LEVELS_CORNER=$* \
 	  $(levels_sta) flow/levels/clock_levels.tcl > $(LEVELS_BUILD)/clock_$*.log 2>&1 || status=1; \
-	$(levels_summary) $(LEVELS_BUILD)/clock_$*.log; exit $$status
+	$(levels_summary) $(LEVELS_BUILD)/clock_$*.log; \
+	$(call levels_verdict,$(LEVELS_BUILD)/clock_$*.log,CLOCK LEVELS); exit $$status
 
 # The floorplan check runs on a copy without fill, since it counts every cell in utilization. It
 # reads the level's vars.tcl after its environment, so it gets a copy without FLOW_CHECK_ODB.
@@ -167,19 +176,31 @@ final-layout-%: levels-vars
 	status=0; FLOW_VARS=$(call flow_vars,$*) LEVELS_ODB=$(LEVELS_ODB) LEVELS_COPY=$(LEVELS_BUILD)/final/$*.odb \
 	  LEVELS_SLVT_LIMIT=$(LEVELS_SLVT_LIMIT) LEVELS_UTILIZATION=$(LEVELS_UTILIZATION) \
 	  LEVELS_ASPECT='$(LEVELS_ASPECT)' LEVELS_CHANNEL=$(LEVELS_CHANNEL) \
-	  openroad -no_init -exit -threads 1 flow/levels/final_layout.tcl || status=1; \
-	test -r $(LEVELS_BUILD)/final/$*.odb && FLOW_VARS=$(LEVELS_BUILD)/final/$*_vars.tcl \
+	  openroad -no_init -exit -threads 1 flow/levels/final_layout.tcl > $(LEVELS_BUILD)/final/$*_layout.log 2>&1 || status=1; \
+	cat $(LEVELS_BUILD)/final/$*_layout.log; \
+	$(call levels_verdict,$(LEVELS_BUILD)/final/$*_layout.log,FINAL LAYOUT $*); \
+	layout=$$status; status=0; \
+	if [ -r $(LEVELS_BUILD)/final/$*.odb ]; then \
+	  FLOW_VARS=$(LEVELS_BUILD)/final/$*_vars.tcl \
 	  FLOW_CHECK_ODB=$(shell realpath -m --relative-to=$(call flow_results,$*) $(LEVELS_BUILD)/final/$*.odb) \
-	  openroad -no_init -exit -threads 1 flow/check_floorplan.tcl || status=1; \
-	exit $$status
+	  openroad -no_init -exit -threads 1 flow/check_floorplan.tcl > $(LEVELS_BUILD)/final/$*_floorplan.log 2>&1 || status=1; \
+	  cat $(LEVELS_BUILD)/final/$*_floorplan.log; \
+	  $(call levels_verdict,$(LEVELS_BUILD)/final/$*_floorplan.log,FLOORPLAN CHECK); \
+	else \
+	  echo "FAIL no copy of $* without fill, so the floorplan check did not run"; status=1; \
+	fi; \
+	exit $$((layout | status))
 
 bench-figures:
 	$(PYTHON) flow/levels/bench_figures.py $(BENCH_REPORT) \
 	  --min-gbytes-per-s $(LEVELS_MIN_GBYTES) --max-latency-cycles $(LEVELS_MAX_LATENCY)
 
 # Each check on its bad inputs, which must fail
+# LEVELS_BAD_CASES names some of the cases; those without a database can run at any time.
+LEVELS_BAD_CASES ?=
+
 levels-bad-inputs:
-	tests/cases/levels/run.sh $(LEVELS_BUILD)/bad_inputs $(LEVELS_TOP) $(LEVELS_PARTITION)
+	tests/cases/levels/run.sh $(LEVELS_BUILD)/bad_inputs $(LEVELS_TOP) $(LEVELS_PARTITION) $(LEVELS_BAD_CASES)
 
 # Hand-off views of both levels
 # Each level's GDS, LEF, Liberty per corner, netlist, parasitics and constraints of both modes go

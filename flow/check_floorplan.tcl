@@ -1,9 +1,28 @@
 # Placed design and flow settings against the floorplan and scan targets
+if {![info exists ::env(FLOW_VARS)] || ![file readable $::env(FLOW_VARS)]} {
+  puts "FAIL missing input FLOW_VARS [expr {[info exists ::env(FLOW_VARS)] ? $::env(FLOW_VARS) : {}}]"
+  exit 1
+}
 source $::env(FLOW_VARS)
-read_db $::env(RESULTS_DIR)/$::env(FLOW_CHECK_ODB)
+set odb_file $::env(RESULTS_DIR)/$::env(FLOW_CHECK_ODB)
+if {![file readable $odb_file]} {
+  puts "FAIL missing input $odb_file"
+  exit 1
+}
+read_db $odb_file
 set block [ord::get_db_block]
 set design [$block getName]
 set failures {}
+
+# Settings that the checks below compare with the plan
+set settings {MAX_ROUTING_LAYER SCAN_CHAINS}
+if {$design eq "giglio_pfc"} { lappend settings KEEPOUT DESCRIPTOR_MACRO_EDGES }
+foreach name $settings {
+  if {![info exists ::env($name)]} {
+    puts "FAIL setting $name is missing from $::env(FLOW_VARS)"
+    exit 1
+  }
+}
 
 proc fail {message} {
   lappend ::failures $message
@@ -45,8 +64,11 @@ proc pin_edge {bterm die} {
   return none
 }
 
+# x of a port's pin, or nothing for a port without a pin shape, which pin_edge reports
 proc pin_x {bterm} {
-  set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set pin [lindex [$bterm getBPins] 0]
+  if {$pin eq "" || ![llength [$pin getBoxes]]} { return "" }
+  set shape [lindex [$pin getBoxes] 0]
   expr {([microns [$shape xMin]] + [microns [$shape xMax]]) / 2}
 }
 
@@ -167,6 +189,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[string match *first_stage* $last]} {
     fail "chain $chain ends on synchronizer stage $last"
   }
+  if {$length == 0} { fail "chain $chain holds no scan flop" }
   puts "chain $chain: $length flops"
   incr stitched $length
 }
@@ -202,7 +225,8 @@ if {$design eq "pfc_channel"} {
   expect_side {ch*_rx_clk ch*_rx_rst_n ch*_rx_lane* ch*_txc ch*_tx_lane*} south
   expect_side {apb_* scan_* test_mode} west
 }
-if {abs([pin_x [$block findBTerm core_clk]] - $die_middle) > 2.0} {
+set core_clock [$block findBTerm core_clk]
+if {$core_clock eq "NULL" || [pin_x $core_clock] eq "" || abs([pin_x $core_clock] - $die_middle) > 2.0} {
   fail "core_clk is not at the centre of the north edge"
 }
 
@@ -237,7 +261,12 @@ if {$design eq "pfc_channel"} {
   }
 } else {
   # Partitions in a row on the south edge, partition 0 at the west, channels of 10 um at most
-  if {[llength $partitions] != 4} { fail "[llength $partitions] partitions, the plan has 4" }
+  # Lanes and keep-out are placed from the partitions, so without all four the check stops here.
+  if {[llength $partitions] != 4} {
+    fail "[llength $partitions] partitions, the plan has 4"
+    puts "FLOORPLAN CHECK FAIL: [llength $failures] problems, the strip and keep-out not checked"
+    exit 1
+  }
   set partitions [lsort -command {apply {{a b} { expr {[lindex [box [$a getBBox]] 0] < [lindex [box [$b getBBox]] 0] ? -1 : 1} }}} $partitions]
   set previous_x1 ""
   foreach inst $partitions n {0 1 2 3} {

@@ -2,6 +2,7 @@
 """Latency and throughput of the testbench, from a signoff report, against their budgets."""
 import argparse
 import json
+import math
 import sys
 
 
@@ -18,6 +19,14 @@ def main():
     except (OSError, ValueError) as error:
         print(f"FAIL can't read {arguments.report}: {error}")
         return 1
+    if not isinstance(report, dict):
+        print(f"FAIL {arguments.report} holds no report")
+        return 1
+    for option, bound in (("--min-gbytes-per-s", arguments.min_gbytes_per_s),
+                          ("--max-latency-cycles", arguments.max_latency_cycles)):
+        if not math.isfinite(bound):
+            print(f"FAIL {option} is {bound}, not a finite number")
+            return 1
 
     failures = []
     bench = report.get("checks", {}).get("bench", {})
@@ -37,6 +46,10 @@ def main():
             failures.append(f"{name} is missing")
             continue
         value = figures.get(worst, figures[name])
+        # A figure that is not a plain number can't be compared, and True would count as 1.
+        if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+            failures.append(f"{name} is {value!r}, not a number to hold {sense} {bound} {unit}")
+            continue
         met = value >= bound if sense == "at least" else value <= bound
         print(f"{name} {value} {unit}, {sense} {bound}: {'met' if met else 'missed'}")
         if not met:

@@ -64,6 +64,8 @@ add_sinks judged [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] 
 add_sinks "macro inside" [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {wclk rclk}
 
 set clocks {core_clk ch0_rx_clk ch1_rx_clk ch2_rx_clk ch3_rx_clk apb_clk}
+set insertion {}
+set by_level {}
 dict for {name entry} $sinks {
   lassign $entry pin kind
   foreach clock [get_property $pin clocks] {
@@ -199,7 +201,7 @@ foreach name [dict keys $port_registers] {
     set offset [expr {[dict get $insertion $clock $name] - [dict get $means $clock]}]
     dict lappend offsets "$clock [level $name]" $offset
     if {$clock ne "apb_clk" && abs($offset) > $port_window} {
-      lappend misses [format "%s (%s) is %+.1f ps from the mean" $name $clock $offset]
+      lappend misses [format "%s (%s) is %+.1f ps from the mean, the limit is %s ps" $name $clock $offset $port_window]
     }
   }
 }
@@ -208,7 +210,9 @@ foreach key [lsort [dict keys $offsets]] {
   puts [format "%-11s %-11s %6d port registers  %+6.1f to %+6.1f ps from the mean" {*}$key \
     [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
-if {![dict size $offsets]} { fail "no port register found" }
+foreach clock {core_clk ch0_rx_clk ch1_rx_clk ch2_rx_clk ch3_rx_clk} {
+  if {![llength [dict filter $offsets key "$clock *"]]} { fail "no port register of $clock found" }
+}
 if {[info exists misses]} {
   foreach miss [lrange $misses 0 4] {
     fail "port register $miss"

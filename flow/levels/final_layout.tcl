@@ -1,14 +1,36 @@
 # SLVT share, utilization, outline and keep-out of one level's final database
 
+# Limits and inputs
+# Every limit must be a number, since Tcl compares a word with a number as text and such a
+# comparison can pass.
+proc require_numbers {name count} {
+  set value [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+  set numbers [llength $value]
+  foreach word $value {
+    if {![string is double -strict $word]} { set numbers 0 }
+  }
+  if {$numbers != $count} {
+    puts "FAIL $name is '$value', not [lindex {{} {a number} {two numbers} {three numbers}} $count]"
+    exit 1
+  }
+  return $value
+}
+
+foreach {name count} {LEVELS_SLVT_LIMIT 1 LEVELS_UTILIZATION 1 LEVELS_ASPECT 2 LEVELS_CHANNEL 1} {
+  require_numbers $name $count
+}
+foreach name {FLOW_VARS LEVELS_ODB} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    puts "FAIL missing input $name [expr {[info exists ::env($name)] ? $::env($name) : {}}]"
+    exit 1
+  }
+}
+
 # The level's vars.tcl may hold stale copies of our own settings, so ours are kept.
 set settings [array get ::env LEVELS_*]
 source $::env(FLOW_VARS)
 array set ::env $settings
 set odb_file $::env(LEVELS_ODB)
-if {![file readable $odb_file]} {
-  puts "FAIL missing input $odb_file"
-  exit 1
-}
 read_db $odb_file
 set block [ord::get_db_block]
 set design [$block getName]
@@ -55,6 +77,10 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || $type eq "CORE_WELLTAP"} continue
   incr cells
   incr slvt $flavor_slvt
+}
+if {$cells == 0} {
+  puts "FAIL $design has no standard cells"
+  exit 1
 }
 set share [expr {100.0 * $slvt / $cells}]
 set slvt_limit $::env(LEVELS_SLVT_LIMIT)
@@ -105,7 +131,7 @@ if {$design eq "giglio_pfc"} {
     }
 
     # The keep-out lies east of partition 1's west edge and above the partitions' north edges.
-    lassign $::env(KEEPOUT) east north side
+    lassign [require_numbers KEEPOUT 3] east north side
     set partition [lsearch -inline -glob [lmap inst $partitions { list [$inst getName] $inst }] *u_channel1*]
     if {$partition eq ""} {
       fail "no instance u_channel1"

@@ -12,8 +12,14 @@ set setup_tns [ps [sta::total_negative_slack_cmd max]]
 set hold_wns [ps [sta::worst_slack_cmd min]]
 set hold_tns [ps [sta::total_negative_slack_cmd min]]
 puts "flat $mode $corner: setup WNS $setup_wns ps TNS $setup_tns ps, hold WNS $hold_wns ps TNS $hold_tns ps"
-if {$setup_wns < 0} { fail "setup WNS $setup_wns ps in $mode at $corner" }
-if {$hold_wns < 0} { fail "hold WNS $hold_wns ps in $mode at $corner" }
+# With no constrained path the timer gives 1e30 s of slack.
+foreach {check wns} [list setup $setup_wns hold $hold_wns] {
+  if {$wns > 1e9} {
+    fail "no constrained $check path in $mode at $corner"
+  } elseif {$wns < 0} {
+    fail "$check WNS $wns ps in $mode at $corner, the limit is 0 ps"
+  }
+}
 
 set paths ${prefix}_paths.txt
 sta::redirect_file_begin $paths

@@ -1,5 +1,26 @@
 # Both levels flat in OpenSTA: netlists, parasitics and one mode's constraints at one corner
 
+# Limits
+# Every limit must be a number, since Tcl compares a word with a number as text and such a
+# comparison can pass.
+foreach {name count} {LEVELS_SPEF_WARNINGS 1 LEVELS_UNANNOTATED 1 LEVELS_CORE_WINDOW 2 LEVELS_CORE_MEAN 2
+                      LEVELS_RX_WINDOW 2 LEVELS_PORT_WINDOW 1} {
+  set value [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+  set numbers [llength $value]
+  foreach word $value {
+    if {![string is double -strict $word]} { set numbers 0 }
+  }
+  if {$numbers != $count} {
+    puts "FAIL $name is '$value', not [lindex {{} {a number} {two numbers}} $count]"
+    exit 1
+  }
+}
+
+if {![info exists ::env(FLOW_VARS)] || ![file readable $::env(FLOW_VARS)]} {
+  puts "FAIL missing input FLOW_VARS [expr {[info exists ::env(FLOW_VARS)] ? $::env(FLOW_VARS) : {}}]"
+  exit 1
+}
+
 # The level's vars.tcl may hold stale copies of our own settings, so ours are kept.
 set settings [array get ::env LEVELS_*]
 source $::env(FLOW_VARS)
@@ -155,8 +176,17 @@ sta::redirect_file_begin ${prefix}_annotation.log
 report_parasitic_annotation -report_unannotated
 sta::redirect_file_end
 set channel [open ${prefix}_annotation.log]
+set annotation [read $channel]
+close $channel
+foreach heading {unannotated {partially unannotated}} {
+  if {![regexp -line "^Found \\d+ $heading drivers\\.\$" $annotation]} {
+    puts "FAIL ${prefix}_annotation.log has no line 'Found N $heading drivers.'"
+    exit 1
+  }
+}
+# A name that is neither a pin nor a net of the design is counted as unannotated.
 set unannotated {}
-foreach line [split [read $channel] "\n"] {
+foreach line [split $annotation "\n"] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
   set pin [get_pins -quiet $name]
@@ -166,13 +196,15 @@ foreach line [split [read $channel] "\n"] {
   } else {
     set net [get_nets -quiet $name]
   }
-  if {$net eq ""} continue
+  if {$net eq ""} {
+    lappend unannotated $name
+    continue
+  }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   if {$loads ne "" || [get_ports -quiet -of_objects $net -filter "direction == output"] ne ""} {
     lappend unannotated $name
   }
 }
-close $channel
 puts "parasitics: $spef_warnings SPEF warnings (limit $spef_limit), [llength $unannotated] loaded nets unannotated (limit $unannotated_limit)"
 foreach name [lrange $unannotated 0 9] {
   puts "  unannotated $name"

@@ -155,11 +155,17 @@ foreach name [port_names tx_lane*] {
     sta::redirect_string_begin
     report_checks -to [get_ports $name] -path_delay $minmax -digits 3
     set report [sta::redirect_string_end]
-    if {![regexp {(-?[0-9.]+)\s+slack} $report -> slack]} continue
+    if {![regexp {(-?[0-9.]+)\s+slack} $report -> slack]} {
+      puts $figures "untimed $name $minmax"
+      continue
+    }
     if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $report -> credit]} {
       set credit 0
     }
     puts $figures "lane $name - $minmax worst [format %.2f $slack] [format %.2f $credit]"
   }
 }
+
+# The comparison takes a file without this last line as a session that stopped.
+puts $figures end
 close $figures

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Compare the pfc_channel view's timing with flat timing of the partition at one corner."""
 
+import math
 import os
 import sys
 
@@ -16,38 +17,74 @@ LABELS = {
 }
 
 
+def stop(message):
+    print("FAIL " + message)
+    print("VIEW CHECK FAIL")
+    sys.exit(1)
+
+
+def number(text, where):
+    try:
+        value = float(text)
+    except ValueError:
+        value = math.nan
+    if not math.isfinite(value):
+        stop("%s is not a number, in %s" % (text, where))
+    return value
+
+
 def read(path):
+    """Figures and lane credits of one session, and the lanes that it found no path to."""
     figures = {}
     credits = {}
+    untimed = []
+    ended = False
     if not os.path.exists(path):
-        sys.exit("views_compare: %s was not written; see the log beside it" % path)
+        stop("%s was not written; see the log beside it" % path)
     with open(path) as file:
         for line in file:
             fields = line.split()
+            where = "%s: %s" % (path, line.strip())
             if not fields:
                 continue
-            if fields[0] in ("output", "clock", "input") and len(fields) == 6:
+            if ended:
+                stop("a line after the end line, in %s" % where)
+            if fields == ["end"]:
+                ended = True
+            elif fields[0] in ("output", "clock", "input") and len(fields) == 6:
                 kind, name, edge, side, rf, value = fields
-                figures[(kind, name, edge, side, rf)] = float(value)
+                figures[(kind, name, edge, side, rf)] = number(value, where)
             elif fields[0] == "lane" and len(fields) == 7:
                 kind, name, edge, side, rf, value, credit = fields
-                figures[(kind, name, edge, side, rf)] = float(value)
-                credits[(kind, name, edge, side, rf)] = abs(float(credit))
+                figures[(kind, name, edge, side, rf)] = number(value, where)
+                credits[(kind, name, edge, side, rf)] = abs(number(credit, where))
+            elif fields[0] == "untimed" and len(fields) == 3:
+                untimed.append("%s %s" % (fields[1], fields[2]))
             else:
-                sys.exit("views_compare: unparsed line in %s: %s" % (path, line.strip()))
-    if not figures:
-        sys.exit("views_compare: no figures in %s" % path)
-    return figures, credits
+                stop("unparsed line, in %s" % where)
+    if not ended:
+        stop("%s has no end line, so its session stopped; see the log beside it" % path)
+    kinds = {key[0] for key in figures}
+    for kind in LABELS:
+        if kind not in kinds:
+            stop("no %s figures in %s" % (LABELS[kind], path))
+    return figures, credits, untimed
 
 
 def main():
     if len(sys.argv) != 4:
-        sys.exit("usage: views_compare.py FLAT VIEW TOLERANCE_PS")
-    flat, credits = read(sys.argv[1])
-    view, _ = read(sys.argv[2])
-    tolerance = float(sys.argv[3])
+        stop("usage: views_compare.py FLAT VIEW TOLERANCE_PS")
+    flat, credits, flat_untimed = read(sys.argv[1])
+    view, _, view_untimed = read(sys.argv[2])
+    tolerance = number(sys.argv[3], "the tolerance")
+    if tolerance < 0:
+        stop("tolerance %s ps is negative" % sys.argv[3])
 
     failures = []
+    for lane in flat_untimed:
+        failures.append("no timed path to %s in flat timing" % lane)
+    for lane in view_untimed:
+        failures.append("no timed path to %s through the view" % lane)
     missing = sorted(set(flat) - set(view))
     extra = sorted(set(view) - set(flat))
     for key in missing:
@@ -64,8 +101,8 @@ def main():
         if label not in worst or abs(difference) > abs(worst[label][0]):
             worst[label] = (difference, name, edge, rf, flat[key], view[key])
         if abs(difference) > tolerance:
-            failures.append("%s %s %s %s %s: flat %.2f, view %.2f, difference %.2f ps"
-                            % (LABELS[kind], side, name, edge, rf, reference, view[key], difference))
+            failures.append("%s %s %s %s %s: flat %.2f, view %.2f, difference %.2f ps, tolerance %.1f ps"
+                            % (LABELS[kind], side, name, edge, rf, reference, view[key], difference, tolerance))
 
     print("%-22s %-4s %8s  %s" % ("figure", "side", "worst ps", "where (flat, view)"))
     for (kind, side), (difference, name, edge, rf, flat_value, view_value) in sorted(worst.items()):

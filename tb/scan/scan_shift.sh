@@ -60,12 +60,12 @@ else
   fail "unknown level $level"
 fi
 for source in "${sources[@]}"; do
-  python3 "$here/sim_netlist.py" "$source" "${source%_source.v}_sim.v"
+  python3 "$here/sim_netlist.py" "$source" "${source%_source.v}_sim.v" || fail "no simulation copy of $source"
 done
 sims=("${sources[@]/_source.v/_sim.v}")
 
 # Cell models and chain table
-python3 "$here/cell_models.py" --out "$build/cells"
+python3 "$here/cell_models.py" --out "$build/cells" || fail "no cell models in $build/cells"
 libraries=("$build/cells/cells_combinational.v" "$build/cells/cells_sequential.v"
            "$root/rtl/models/fakeregfile_128x64.sv" "$root/rtl/models/fakeram_256x64.sv")
 netlist_args=()
@@ -82,6 +82,6 @@ iverilog -g2012 -o "$build/scan.vvp" -s $tb "$here/pfc_scan_shifter.sv" "$here/$
   || { grep -v "sorry: ifnone" "$build/compile.log" | head -20; fail "iverilog could not compile the $level netlist"; }
 timeout 3600 vvp -n "$build/scan.vvp" +chains="$build/chains.hex" > "$build/scan.log" 2>&1 \
   || fail "simulation of $level ended abnormally or ran past an hour, see $build/scan.log"
-grep -E "ERROR|^chain|^scan shift" "$build/scan.log" | head -60
+awk '/ERROR|^chain|^scan shift/ && ++shown <= 60' "$build/scan.log"
 grep -qx "SCAN PASS" "$build/scan.log" || fail "scan shift of $level failed, see $build/scan.log"
 echo "SCAN PASS $level"

@@ -39,12 +39,12 @@ sources=()
 for file in "${files[@]}"; do sources+=("$source_root/$file"); done
 
 # The RTL instantiates two kit cells (ICGx2 and BUFx4), taken from the scan check's models.
-python3 "$root/tb/scan/cell_models.py" --out "$build/cells" > /dev/null
+python3 "$root/tb/scan/cell_models.py" --out "$build/cells" > /dev/null || fail "no cell models in $build/cells"
 iverilog -g2012 -I "$here" -o "$build/xcheck.vvp" -s $tb "$here/$tb.sv" "${sources[@]}" "$root"/rtl/models/*.sv \
   "$build/cells/cells_sequential.v" "$build/cells/cells_combinational.v" > "$build/compile.log" 2>&1 \
   || { grep -v "sorry: ifnone" "$build/compile.log" | grep -i error | head -20; fail "iverilog could not compile the $level RTL"; }
 timeout 600 vvp -n "$build/xcheck.vvp" > "$build/xcheck.log" 2>&1 \
   || fail "simulation of $level ended abnormally or ran past 10 minutes, see $build/xcheck.log"
-grep -E "ERROR|^xcheck|^data outputs" "$build/xcheck.log" | head -30
+awk '/ERROR|^xcheck|^data outputs/ && ++shown <= 30' "$build/xcheck.log"
 grep -qx "XCHECK PASS" "$build/xcheck.log" || fail "X check of $level failed, see $build/xcheck.log"
 echo "XCHECK PASS $level"

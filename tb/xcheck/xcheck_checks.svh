@@ -33,6 +33,12 @@
   endfunction
 
   task automatic report_verdict(input string level);
+    // Outputs are sampled on both core clock edges of the window, so fewer samples than cycles
+    // means that the sampling did not run.
+    if (samples < CHECK_CORE_CYCLES) begin
+      errors++;
+      $display("ERROR %0d samples of the control outputs, at least %0d needed", samples, CHECK_CORE_CYCLES);
+    end
     $display("xcheck %s: %0d samples of the control outputs over %0d core cycles, %0d errors",
              level, samples, CHECK_CORE_CYCLES, errors);
     for (int i = 0; i < 64; i++)

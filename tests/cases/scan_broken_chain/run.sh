@@ -28,7 +28,8 @@ for case in cut:3 scan_enable:3 lockup:0; do
     echo "ERROR the scan check failed on the $defect defect without naming chain $chain, see $build/$defect.log"
     exit 1
   fi
-  if grep -E "^ERROR chain [0-9]+" "$build/$defect.log" | grep -vqE "^ERROR chain $chain[: ]"; then
+  # grep -q would stop reading early and leave the first grep's broken pipe as the status.
+  if grep -E "^ERROR chain [0-9]+" "$build/$defect.log" | grep -vE "^ERROR chain $chain[: ]" > /dev/null; then
     echo "ERROR the scan check blamed another chain for the $defect defect, see $build/$defect.log"
     exit 1
   fi

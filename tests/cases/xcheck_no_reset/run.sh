@@ -5,6 +5,7 @@ set -uo pipefail
 build=$1
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
+mkdir -p "$(dirname "$build")"
 
 if "$root/tb/xcheck/xcheck.sh" giglio_pfc "$build" "$here/control_enable_reset.patch" > "$build.log" 2>&1; then
   echo "ERROR the X check passed on the RTL without the CTRL.ENABLE reset"

@@ -61,7 +61,9 @@ module pfc_slot_manager (
 
   // Timeout tick
   // The tick period is T/4 rounded up and a slot expires on the fifth tick counted from the
-  // cycle its request left, so it lands between T and 1.25 T (plus the rounding of T/4).
+  // cycle its request left, so it lands between T and 1.25 T (plus the rounding of T/4). The
+  // count starts again from the period whenever it stands above it, so a lower T takes effect
+  // within a cycle of its arrival instead of after the rest of the old quarter.
   always_ff @(posedge clk) begin
     timeout_limit <= timeout_cycles;
     tick_period <= 14'((timeout_limit - 16'd1) >> 2);
@@ -72,7 +74,7 @@ module pfc_slot_manager (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tick_count <= 14'd0;
-    end else if (tick) begin
+    end else if (tick || tick_count > tick_period) begin
       tick_count <= tick_period;
     end else begin
       tick_count <= tick_count - 14'd1;

@@ -92,6 +92,7 @@ module giglio_pfc (
 
   // Configuration
   logic             enabled;
+  logic             mapper_busy;
   logic [12:0]      picture_width;
   logic [12:0]      picture_height;
   logic [7:0][31:0] luma_base;
@@ -200,7 +201,8 @@ module giglio_pfc (
     .row_tile      (row_tile),
     .lane_ready    (lane_ready),
     .block_retired (block_retired),
-    .record_error  (record_error)
+    .record_error  (record_error),
+    .busy          (mapper_busy)
   );
 
   // Lane 0
@@ -642,6 +644,7 @@ module giglio_pfc (
     .core_clk         (core_clock),
     .core_rst_n       (core_reset_n),
     .scan_en          (scan_en),
+    .mapper_busy      (mapper_busy),
     .enabled          (enabled),
     .picture_width    (picture_width),
     .picture_height   (picture_height),

@@ -26,7 +26,8 @@ module pfc_mapper (
   output logic [3:0][33:0] row_tile,
   input  logic [3:0]       lane_ready,
   input  logic             block_retired,
-  output logic             record_error
+  output logic             record_error,
+  output logic             busy
 );
 
   // Record fields, vectors in whole luma samples
@@ -459,6 +460,11 @@ module pfc_mapper (
       blocks_in_flight <= blocks_in_flight + {8'd0, block_start} - {8'd0, block_retired};
     end
   end
+
+  // A record waits in the intake or a block stands in a stage: the captured configuration must
+  // not change under them.
+  assign busy = record_valid || block_valid || region_valid || tiles_valid || span_valid || product_valid
+             || current_valid;
 
   // Row outputs
   logic [31:0] next_group_address;

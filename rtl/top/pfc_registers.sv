@@ -18,6 +18,7 @@ module pfc_registers (
   input  logic             core_clk,
   input  logic             core_rst_n,
   input  logic             scan_en,
+  input  logic             mapper_busy,
   output logic             enabled,
   output logic [12:0]      picture_width,
   output logic [12:0]      picture_height,
@@ -317,14 +318,17 @@ module pfc_registers (
     .sync_out(enable_core)
   );
 
-  assign capture = enable_core && !enabled;
+  // The copy is taken only once the intake and the mapper hold no record, so every block of a
+  // record is mapped with the configuration in force when the record was taken. Until then the
+  // core stays disabled and takes no record.
+  assign capture = enable_core && !enabled && !mapper_busy;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       enabled <= 1'b0;
       core_reset_flag <= 1'b1;
     end else begin
-      enabled <= enable_core;
+      enabled <= enable_core && (enabled || !mapper_busy);
       core_reset_flag <= 1'b0;
     end
   end

@@ -2,6 +2,7 @@
 """Writes the testbench vectors in tests/cases/ from the reference model."""
 
 import argparse
+import copy
 import random
 import sys
 from dataclasses import dataclass, field
@@ -38,7 +39,14 @@ KIND_LATENCY = 10
 KIND_FETCHES = 11
 KIND_QUEUE_RESET = 12
 KIND_REUSED_SLOT = 13
-ERROR_KINDS = (KIND_DOUBLE_A, KIND_POISON_B, KIND_DROP, KIND_PARITY, KIND_HOLD_RESET, KIND_SPLIT_RESET)
+KIND_TIMED_DROP = 14
+ERROR_KINDS = (KIND_DOUBLE_A, KIND_POISON_B, KIND_DROP, KIND_PARITY, KIND_HOLD_RESET, KIND_SPLIT_RESET,
+               KIND_TIMED_DROP)
+
+# A configuration step opens its part of config.hex with a write of 0 to CTRL
+REG_CTRL = 0x000
+MAX_STEPS = 3
+NO_RECORD = 0xFFFF
 
 MV_MIN = -(1 << 17)
 MV_MAX = (1 << 17) - 1
@@ -65,6 +73,9 @@ SHORT_TIMEOUT = 1024
 
 # REQ_QUEUE_DEPTH as the specification sets it
 QUEUE_DEPTH = 29
+
+# Records that the record intake holds while the mapper waits for slots
+INTAKE_RECORDS = 1
 
 
 def picture_config(width, height, stride, slot_timeout=4096):
@@ -96,6 +107,20 @@ class Injection:
 
 
 @dataclass
+class Step:
+    """A new configuration taken before a record: CTRL.ENABLE cleared, or an APB reset when
+    apb_reset is set, then the registers written and CTRL.ENABLE set again. The step waits for
+    every earlier block to retire when retire is set, and for delay core cycles. MC is held off
+    from the offer of stall_record until the new enable."""
+    record: int
+    config: Config
+    apb_reset: bool = False
+    retire: bool = False
+    delay: int = 0
+    stall_record: int = None
+
+
+@dataclass
 class Run:
     name: str
     config: Config
@@ -116,6 +141,7 @@ class Run:
     directed_records: int = 0
     aliases: list = field(default_factory=list)
     swaps: list = field(default_factory=list)
+    steps: list = field(default_factory=list)
 
 
 # Stream builders
@@ -610,6 +636,61 @@ def run_long_latency():
     return Run("long_latency", config, records, latency=1000, rx_period_ps=880, flags=FLAG_SHUFFLE | FLAG_SLOT_PRESSURE)
 
 
+def run_timeout_change():
+    # Both units lie on tile row 0 of their picture, with one luma and one chroma tile on every
+    # lane. The first fetch of each luma tile loses beat 1 and can only end by the timeout, so
+    # the quarter counter of every channel is checked under each new SLOT_TIMEOUT.
+    config = picture_config(7680, 4320, 960, slot_timeout=100)
+    records = [band_cu(0, 0), band_cu(0, 1)]
+    injections = [Injection(KIND_TIMED_DROP, block, lane, 0, beat=1) for block in (0, 2) for lane in range(LANES)]
+
+    # The default timeout for a while, then a much shorter one
+    default_timeout = copy.copy(config)
+    default_timeout.slot_timeout = 4096
+    short_timeout = copy.copy(config)
+    short_timeout.slot_timeout = 31
+    steps = [
+        Step(1, default_timeout, retire=True),
+        Step(1, short_timeout, delay=400),
+    ]
+    return Run("timeout_change", config, records, latency=2, flags=FLAG_INJECT, injections=injections, steps=steps)
+
+
+def run_config_change():
+    # Table B moves every plane, so a block mapped with the wrong table fetches other tiles. Its
+    # picture is also one tile row shorter, which moves the clamp of the first unit's lowest blocks.
+    config = picture_config(1920, 1088, 240, slot_timeout=SHORT_TIMEOUT)
+    moved = copy.deepcopy(config)
+    moved.height = 1080
+    for picture in moved.pictures:
+        picture.luma_base += 0x100000 << 2
+        picture.chroma_base += 0x200000 << 2
+
+    # A large unit that runs the lanes out of slots while MC is held off, and small units
+    # that wait behind it in the record intake
+    def small(index, picture):
+        return cu(1024 + 64 * index, 640, 4, 4, l0=(picture, 3 * 16 + 5, -2 * 16 - 3))
+
+    records = [cu(256, 896, 128, 128, l0=(0, 5 * 16 + 3, 60 * 16 + 7), l1=(4, -4 * 16 - 9, 3 * 16 + 5))]
+    records += [small(i, 1) for i in range(INTAKE_RECORDS)]
+    first_step = len(records)
+    records += [small(i, 2) for i in range(3)]
+
+    # The same again under table B, ended by an APB reset and table A
+    second_large = len(records)
+    records.append(cu(1280, 640, 128, 128, l0=(2, -3 * 16 - 1, 4 * 16 + 9), l1=(6, 2 * 16 + 7, -5 * 16 - 5)))
+    records += [small(i, 3) for i in range(INTAKE_RECORDS)]
+    second_step = len(records)
+    records += [small(i, 5) for i in range(3)]
+
+    steps = [
+        Step(first_step, moved, delay=3000, stall_record=0),
+        Step(second_step, config, apb_reset=True, delay=3000, stall_record=second_large),
+    ]
+    return Run("config_change", config, records, rx_period_ps=920, flags=FLAG_SHUFFLE,
+               isolated_records=[second_large], steps=steps)
+
+
 RUNS = (
     run_workload,
     run_realistic,
@@ -623,7 +704,60 @@ RUNS = (
     run_backpressure,
     run_edges,
     run_long_latency,
+    run_timeout_change,
+    run_config_change,
 )
+
+
+# Configurations of a run with steps
+
+def record_config(run, index):
+    config = run.config
+    for step in run.steps:
+        if step.record <= index:
+            config = step.config
+    return config
+
+
+def block_config(run, block):
+    return record_config(run, block.record_index)
+
+
+def map_run(run):
+    blocks = []
+    for record_index, record in enumerate(run.records):
+        for block in model.map_record(record, record_config(run, record_index)):
+            block.number = len(blocks)
+            block.record_index = record_index
+            blocks.append(block)
+    return blocks
+
+
+def step_writes(previous, step):
+    """Register writes of a step: all of them after an APB reset, else those that change."""
+    writes = step.config.apb_writes()
+    if step.apb_reset:
+        return writes
+    before = dict(previous.apb_writes())
+    return [(address, data) for address, data in writes if before.get(address) != data]
+
+
+def config_writes(run):
+    writes = run.config.apb_writes()
+    previous = run.config
+    for step in run.steps:
+        writes += [(REG_CTRL, 0)] + step_writes(previous, step)
+        previous = step.config
+    return writes
+
+
+def step_words(run):
+    words = []
+    for step in run.steps:
+        stall = NO_RECORD if step.stall_record is None else step.stall_record
+        words.append((stall << 16) | step.record)
+        words.append((int(step.retire) << 17) | (int(step.apb_reset) << 16) | step.delay)
+    return words + [0] * (2 * MAX_STEPS - len(words))
 
 
 # Plane bases
@@ -745,11 +879,10 @@ def predicted_pairs(run, blocks):
     fetches leaves before its neighbour has arrived, and the queue's merge rule alone
     gives the pairs.
     """
-    config = run.config
     uses = {}
     for block in blocks:
         for lane in range(LANES):
-            for tile in block.lane_tiles(config, lane):
+            for tile in block.lane_tiles(block_config(run, block), lane):
                 uses.setdefault(tile, []).append(block.record_index)
     group_of = {}
     for number, (first, last) in enumerate(run.pair_groups):
@@ -768,7 +901,7 @@ def predicted_pairs(run, blocks):
     for first, last in run.pair_groups:
         for lane in range(LANES):
             fetches = [tile >> 2 for block in blocks if first <= block.record_index <= last
-                       for tile in block.lane_tiles(config, lane)]
+                       for tile in block.lane_tiles(block_config(run, block), lane)]
             pairs += [(lane, address) for address, _, second in model.coalesce(fetches) if second is not None]
     return pairs
 
@@ -802,7 +935,8 @@ def beat_swap_visible(tile, other, beats):
 # Output
 
 def injection_address(run, blocks, injection):
-    return blocks[injection.block].lane_tiles(run.config, injection.lane)[injection.row]
+    block = blocks[injection.block]
+    return block.lane_tiles(block_config(run, block), injection.lane)[injection.row]
 
 
 def write_hex(path, values, digits):
@@ -812,14 +946,27 @@ def write_hex(path, values, digits):
 
 def build(run):
     config = run.config
-    config.check()
-    for record in run.records:
+    for index, record in enumerate(run.records):
+        taken_under = record_config(run, index)
+        taken_under.check()
         if not record.error:
-            assert record.x % record.width == 0 and record.x + record.width <= config.width
-            assert record.y % record.height == 0 and record.y + record.height <= config.height
-    blocks = model.map_records(run.records, config)
-    settle_bases(config, blocks, run.pinned, run.aliases)
-    config.check()
+            assert record.x % record.width == 0 and record.x + record.width <= taken_under.width
+            assert record.y % record.height == 0 and record.y + record.height <= taken_under.height
+    assert len(run.steps) <= MAX_STEPS
+    for earlier, later in zip(run.steps, run.steps[1:]):
+        assert earlier.record <= later.record
+    blocks = map_run(run)
+
+    # Configurations that share a picture table are settled together
+    tables = {}
+    for block in blocks:
+        tables.setdefault(id(block_config(run, block).pictures), []).append(block)
+    settle_bases(config, tables.pop(id(config.pictures), []), run.pinned, run.aliases)
+    for step in run.steps:
+        if id(step.config.pictures) in tables:
+            settle_bases(step.config, tables.pop(id(step.config.pictures)))
+    for index in range(len(run.records)):
+        record_config(run, index).check()
 
     for injection in run.injections:
         if injection.kind in ERROR_KINDS:
@@ -844,11 +991,14 @@ def build(run):
     first = expected_blocks[0].number if expected_blocks else 0
     renumbered = []
     for block in expected_blocks:
-        copy = model.Block(block.plane, block.list_index, block.picture, block.first_row, block.last_row,
-                           block.first_column, block.last_column, block.number - first, block.record_index)
-        renumbered.append(copy)
+        renumbered.append(model.Block(block.plane, block.list_index, block.picture, block.first_row, block.last_row,
+                                      block.first_column, block.last_column, block.number - first,
+                                      block.record_index))
     error_uses = {(number - first, address) for number, address in run.error_uses}
-    streams = model.lane_streams(renumbered, config, error_uses)
+    streams = [[] for _ in range(LANES)]
+    for block in renumbered:
+        for lane, part in enumerate(model.lane_streams([block], block_config(run, block), error_uses)):
+            streams[lane] += part
     for stream in streams:
         for _, _, word, error in stream:
             assert error == (word == 0)
@@ -856,7 +1006,7 @@ def build(run):
     pairs = predicted_pairs(run, blocks)
     assert pairs is not None or not run.pair_groups, "pairing of a directed run depends on timing"
 
-    uses = [a for b in renumbered for lane in range(LANES) for a in b.lane_tiles(config, lane)]
+    uses = [a for b in renumbered for lane in range(LANES) for a in b.lane_tiles(block_config(run, b), lane)]
     figures = {
         "records": len(run.records),
         "blocks": len(renumbered),
@@ -873,7 +1023,7 @@ def build(run):
 def write_run(run, blocks, streams, pairs, figures, root):
     folder = root / run.name
     folder.mkdir(parents=True, exist_ok=True)
-    config_writes = run.config.apb_writes()
+    writes = config_writes(run)
 
     params = [
         run.latency,
@@ -884,7 +1034,7 @@ def write_run(run, blocks, streams, pairs, figures, root):
         len(run.records),
         *[len(stream) for stream in streams],
         figures["blocks"],
-        len(config_writes),
+        len(writes),
         len(run.injections),
         run.error_lanes,
         0 if pairs is None else (1 << LANES) - 1,
@@ -892,11 +1042,13 @@ def write_run(run, blocks, streams, pairs, figures, root):
         run.outage_record,
         len(run.isolated_records),
         run.directed_records,
+        len(run.steps),
+        *step_words(run),
     ]
     write_hex(folder / "params.hex", params, 8)
     write_hex(folder / "pairs.hex", [(lane << 32) | address for lane, address in pairs or []], 9)
     write_hex(folder / "isolated.hex", run.isolated_records, 8)
-    write_hex(folder / "config.hex", [(address << 32) | data for address, data in config_writes], 11)
+    write_hex(folder / "config.hex", [(address << 32) | data for address, data in writes], 11)
     write_hex(folder / "records.hex", [record.pack() for record in run.records], 32)
     for lane in range(LANES):
         words = [model.expect_word(block, last, word) for block, last, word, _ in streams[lane]]

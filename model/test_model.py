@@ -281,7 +281,7 @@ class GeneratorTest(unittest.TestCase):
             self.generate(first)
             self.generate(second)
             names = sorted(path.relative_to(first) for path in Path(first).rglob("*.hex"))
-            self.assertEqual(len(names), 12 * 10)
+            self.assertEqual(len(names), 14 * 10)
             for name in names:
                 self.assertTrue(filecmp.cmp(Path(first) / name, Path(second) / name, shallow=False), name)
                 with open(Path(first) / name) as handle:

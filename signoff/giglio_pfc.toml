@@ -166,3 +166,17 @@ max = 758.65
 figure = "die_height_um"
 min = 120.14
 max = 120.16
+
+# The reconfiguration runs: a lower SLOT_TIMEOUT captured while a tile is lost, and a new picture
+# table written while records taken under the old one are still being mapped. The design's bench
+# holds the twelve runs that sign-off allows there, so these two run here, in coverage and mutants.
+[[extra_bench]]
+top = "giglio_pfc_tb"
+files = [
+  "tb/pfc_bench_pkg.sv",
+  "tb/pfc_apb_driver.sv",
+  "tb/pfc_mc_checker.sv",
+  "tb/pfc_memory_model.sv",
+  "tb/giglio_pfc_tb.sv",
+]
+plusargs = ["+test=timeout_change", "+test=config_change"]

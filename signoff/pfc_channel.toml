@@ -231,3 +231,26 @@ max = 185.33
 figure = "die_height_um"
 min = 62.63
 max = 62.65
+
+# The reconfiguration runs: a lower SLOT_TIMEOUT captured while a tile is lost, and a new picture
+# table written while records taken under the old one are still being mapped. The design's bench
+# holds the twelve runs that sign-off allows there, so these two run here, in coverage and mutants.
+[[extra_bench]]
+top = "giglio_pfc_tb"
+files = [
+  "rtl/common/pfc_desc_ram.sv",
+  "rtl/top/giglio_pfc.sv",
+  "rtl/top/pfc_gated_register.sv",
+  "rtl/top/pfc_group_fifo.sv",
+  "rtl/top/pfc_lane_slice.sv",
+  "rtl/top/pfc_mapper.sv",
+  "rtl/top/pfc_merge.sv",
+  "rtl/top/pfc_record_intake.sv",
+  "rtl/top/pfc_registers.sv",
+  "tb/pfc_bench_pkg.sv",
+  "tb/pfc_apb_driver.sv",
+  "tb/pfc_mc_checker.sv",
+  "tb/pfc_memory_model.sv",
+  "tb/giglio_pfc_tb.sv",
+]
+plusargs = ["+test=timeout_change", "+test=config_change"]

@@ -16,8 +16,10 @@ module giglio_pfc_tb;
   localparam int CYCLE_LIMIT = 2000000;
   localparam int IN_FLIGHT_LIMIT = 256;
   localparam int LINK_RESET_CYCLES = 30;
-  localparam int PARAM_WORDS = 19;
+  localparam int PARAM_WORDS = 26;
   localparam int HELD_RECORD_CYCLES = 200;
+  localparam int MAX_STEPS = 3;
+  localparam int STEP_STATUS_POLLS = 2000;
 
   // Clocks, resets and ports
   logic         core_clk = 1'b0;
@@ -161,6 +163,17 @@ module giglio_pfc_tb;
   int directed_blocks = 0;
   logic [31:0] flags = '0;
 
+  // Configuration steps, and the part of config.hex that each configuration takes
+  int step_count = 0;
+  int step_record [MAX_STEPS];
+  int step_stall_record [MAX_STEPS];
+  int step_delay [MAX_STEPS];
+  bit step_apb_reset [MAX_STEPS];
+  bit step_retire [MAX_STEPS];
+  bit apb_reset_step = 0;
+  int section_start [MAX_STEPS + 1];
+  int section_end [MAX_STEPS + 1];
+
   // Progress of the run
   bit reset_checks_armed = 0;
   bit enable_written = 0;
@@ -173,6 +186,7 @@ module giglio_pfc_tb;
   bit apb_reset_asserted = 0;
   bit link_resets_done = 0;
   bit directed_done = 0;
+  int steps_done = 0;
   bit queue_reset_done [int];
   bit queue_resets = 0;
   int held_record_cycles = 0;
@@ -237,6 +251,7 @@ module giglio_pfc_tb;
   task automatic load_case();
     string path;
     bit ok;
+    int sections;
 
     if (!$value$plusargs("test=%s", test_name))
       abort("no +test=NAME given");
@@ -282,6 +297,26 @@ module giglio_pfc_tb;
     if (directed_records >= record_count || (directed_records > 0 && flags[0]))
       abort("directed records beyond the last record, or with a core reset");
 
+    // configuration steps
+    step_count = int'(params[19]);
+    if (step_count > MAX_STEPS)
+      abort($sformatf("%0d configuration steps, at most %0d", step_count, MAX_STEPS));
+    if (step_count > 0 && (flags[0] || flags[2] || directed_records > 0))
+      abort("configuration steps together with a core reset, an APB reset or directed records");
+    for (int k = 0; k < step_count; k++) begin
+      step_record[k] = int'(params[20 + 2 * k][15:0]);
+      step_stall_record[k] = params[20 + 2 * k][31:16] == 16'hFFFF ? -1 : int'(params[20 + 2 * k][31:16]);
+      step_delay[k] = int'(params[21 + 2 * k][15:0]);
+      step_apb_reset[k] = params[21 + 2 * k][16];
+      step_retire[k] = params[21 + 2 * k][17];
+      if (step_apb_reset[k])
+        apb_reset_step = 1;
+      if (step_record[k] < 1 || step_record[k] >= record_count || (k > 0 && step_record[k] < step_record[k - 1]) ||
+          step_stall_record[k] > step_record[k] || (k > 0 && step_stall_record[k] >= 0 && step_stall_record[k] < step_record[k - 1]))
+        abort($sformatf("configuration step %0d has record %0d and MC stall record %0d", k + 1, step_record[k],
+                        step_stall_record[k]));
+    end
+
     // records
     for (int i = 0; i <= record_count; i++)
       records[i] = '1;
@@ -301,6 +336,22 @@ module giglio_pfc_tb;
       if (config_words[config_count - 1] === '1 || config_words[config_count] !== '1)
         abort($sformatf("config.hex does not hold exactly %0d writes", config_count));
     end
+
+    // the first configuration, then one for each step, opened by a write of 0 to CTRL
+    section_start[0] = 0;
+    sections = 1;
+    for (int i = 0; i < config_count; i++) begin
+      if (config_words[i][43:32] == CTRL) begin
+        if (config_words[i][31:0] != 32'h0 || sections > step_count)
+          abort($sformatf("config.hex write %0d to CTRL does not open one of the %0d steps", i, step_count));
+        section_end[sections - 1] = i;
+        section_start[sections] = i + 1;
+        sections++;
+      end
+    end
+    section_end[sections - 1] = config_count;
+    if (sections != step_count + 1)
+      abort($sformatf("config.hex holds %0d configurations for %0d steps", sections, step_count));
 
     // injections
     injections.delete();
@@ -424,17 +475,21 @@ module giglio_pfc_tb;
   endtask
 
   // Registers
-  task automatic write_configuration();
-    for (int i = 0; i < config_count; i++) begin
+  task automatic write_section(input int section);
+    for (int i = section_start[section]; i < section_end[section]; i++) begin
       u_apb.write_ok(config_words[i][43:32], config_words[i][31:0]);
       note_config_write(config_words[i][43:32], config_words[i][31:0]);
     end
     u_apb.write_ok(IRQ_ENABLE, IRQ_ALL);
   endtask
 
-  task automatic wait_status(input int bit_index, input logic value, input string what);
+  task automatic write_configuration();
+    write_section(0);
+  endtask
+
+  task automatic wait_status(input int bit_index, input logic value, input string what, input int polls = 200);
     logic [31:0] data;
-    for (int i = 0; i < 200; i++) begin
+    for (int i = 0; i < polls; i++) begin
       u_apb.read_ok(STATUS, data);
       if (data[bit_index] == value)
         return;
@@ -583,6 +638,12 @@ module giglio_pfc_tb;
     int index;
     index = 0;
     while (index < record_count) begin
+      if (steps_done < step_count && step_record[steps_done] == index) begin
+        @(negedge core_clk);
+        cu_valid = 1'b0;
+        while (steps_done < step_count && step_record[steps_done] <= index)
+          @(posedge core_clk);
+      end
       if ((latency_check || isolated.exists(index)) && index > 0) begin
         @(negedge core_clk);
         cu_valid = 1'b0;
@@ -616,6 +677,9 @@ module giglio_pfc_tb;
         cu_valid = 1'b0;
         repeat ($urandom_range(1, 6)) @(negedge core_clk);
       end
+      for (int k = steps_done; k < step_count; k++)
+        if (step_stall_record[k] == index)
+          stall_active = 1;
 
       @(negedge core_clk);
       cu_valid = 1'b1;
@@ -877,7 +941,8 @@ module giglio_pfc_tb;
     foreach (count[n])
       count[n] = 0;
     foreach (injections[i]) begin
-      if (injections[i].kind inside {KIND_DOUBLE_A, KIND_DROP, KIND_PARITY} && !lost.exists(injections[i].tile)) begin
+      if (injections[i].kind inside {KIND_DOUBLE_A, KIND_DROP, KIND_PARITY, KIND_TIMED_DROP} &&
+          !lost.exists(injections[i].tile)) begin
         lost[injections[i].tile] = 1;
         count[injections[i].channel]++;
       end
@@ -1002,6 +1067,49 @@ module giglio_pfc_tb;
     $display("[%0.3f ns] MC stall of %0d cycles ended, %0d blocks in flight at most", $realtime, cycles, in_flight_worst);
   endtask
 
+  // Configuration steps between records
+  task automatic configuration_steps();
+    for (int k = 0; k < step_count; k++) begin
+      if (step_stall_record[k] >= 0)
+        wait (stall_active);
+      if (step_retire[k])
+        wait (accepted_total >= step_record[k] && u_checker.end_count >= accepted_blocks);
+      wait_core_cycles(step_delay[k]);
+      if (accepted_total != step_record[k])
+        abort($sformatf("case not reached: %0d of the %0d records before configuration step %0d were taken",
+                        accepted_total, step_record[k], k + 1));
+      $display("[%0.3f ns] configuration step %0d after %0d records, %0d of %0d blocks retired, %0d tiles requested",
+               $realtime, k + 1, accepted_total, u_checker.end_count, accepted_blocks, tiles_requested());
+
+      if (step_apb_reset[k]) begin
+        @(posedge apb_clk);
+        #3.0;
+        apb_rst_n = 1'b0;
+        enable_written = 0;
+        repeat (4) @(posedge apb_clk);
+        #1.0;
+        apb_rst_n = 1'b1;
+      end else begin
+        u_apb.write_ok(CTRL, 32'h0);
+        enable_written = 0;
+      end
+      wait_status(0, 1'b0, "the core disabled for a configuration step");
+      write_section(k + 1);
+
+      // the next records are offered at once and may only be taken under the new configuration
+      u_apb.write_ok(CTRL, 32'h1);
+      enable_written = 1;
+      if (step_stall_record[k] >= 0)
+        stall_active = 0;
+      steps_done++;
+      $display("[%0.3f ns] CTRL.ENABLE set, MC ready, %0d of %0d blocks retired", $realtime, u_checker.end_count,
+               accepted_blocks);
+      wait_status(0, 1'b1, "CORE_ENABLED after a configuration step", STEP_STATUS_POLLS);
+      $display("[%0.3f ns] core enabled, %0d of %0d blocks retired, %0d records taken", $realtime, u_checker.end_count,
+               accepted_blocks, accepted_total);
+    end
+  endtask
+
   task automatic run_scenario();
     if (directed_records > 0)
       fork
@@ -1019,6 +1127,8 @@ module giglio_pfc_tb;
       stall_scenario(3000, 1);
     if (test_name == "backpressure")
       stall_scenario(1500, 0);
+    if (step_count > 0)
+      configuration_steps();
     scenario_done = 1;
   endtask
 
@@ -1069,6 +1179,10 @@ module giglio_pfc_tb;
       may[16] = must[16];
       must[16] = 1'b0;
     end
+    if (apb_reset_step) begin
+      may |= must;
+      must = '0;
+    end
     u_apb.read_ok(IRQ_STATUS, status);
     if ((status & ~may) != must)
       fail("apb", $sformatf("IRQ_STATUS is 0x%05h, expected 0x%05h (free bits 0x%05h)", status, must, may));
@@ -1108,6 +1222,9 @@ module giglio_pfc_tb;
     if (flags[1] && link_stats[0].stale_tiles + link_stats[1].stale_tiles + link_stats[2].stale_tiles +
                     link_stats[3].stale_tiles == 0)
       fail("bench", "no old-epoch tile was aimed at a slot whose new fetch was outstanding");
+    foreach (timed_request_time[tile])
+      fail("mc", $sformatf("case not reached: %0d groups of tile 0x%09h, which had to time out, left the port",
+                           timed_groups[tile], tile));
     if (flags[7] && held_record_worst < HELD_RECORD_CYCLES)
       fail("cu", $sformatf("cu_ready held a record for %0d cycles at most, so the slot pool never ran down to its reserve",
                            held_record_worst));

@@ -50,7 +50,8 @@ package pfc_bench_pkg;
   localparam int KIND_FETCHES = 11;
   localparam int KIND_QUEUE_RESET = 12;
   localparam int KIND_REUSED_SLOT = 13;
-  localparam int KIND_LAST = 13;
+  localparam int KIND_TIMED_DROP = 14;
+  localparam int KIND_LAST = 14;
 
   typedef struct {
     int          kind;
@@ -95,6 +96,11 @@ package pfc_bench_pkg;
 
   // Last return of every tile, for the latency check
   realtime last_beat_time [logic [33:0]];
+
+  // Tiles that must time out: request time, the timeout in force and the groups seen so far
+  realtime timed_request_time [logic [33:0]];
+  int timed_timeout [logic [33:0]];
+  int timed_groups [logic [33:0]];
 
   // SEC-DED codes
   logic [7:0]  code_column [74];

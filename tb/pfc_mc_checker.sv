@@ -16,6 +16,10 @@ module pfc_mc_checker
   localparam logic [168:0] EMPTY = '1;
   localparam real LATENCY_LIMIT = 20.0;
 
+  // From a timed-out slot's landing to its tile's last group at the port: 14 cycles to the
+  // first group, as from a completion leaving the FIFO, and one cycle for each further group
+  localparam real TIMEOUT_ALLOWANCE = 17.0;
+
   // Expected streams, one region of MAX_GROUPS a lane
   logic [168:0] expected [0:4 * MAX_GROUPS - 1];
   int expected_count [4];
@@ -139,6 +143,26 @@ module pfc_mc_checker
                            block_index, cycles, LATENCY_LIMIT));
   endfunction
 
+  // A tile that can only end by the timeout lands by the fifth quarter boundary after its
+  // request, a quarter being T / 4 rounded up, so between T and 1.25 T for a multiple of four
+  function automatic void check_timeout(input int lane, input logic [33:0] tile);
+    real cycles;
+    real limit;
+    int timeout;
+    timeout = timed_timeout[tile] == 0 ? 65536 : timed_timeout[tile];
+    cycles = ($realtime - core_period_ns - timed_request_time[tile]) / core_period_ns;
+    limit = real'(5 * ((timeout + 3) / 4)) + TIMEOUT_ALLOWANCE;
+    if (cycles < real'(timeout) || cycles > limit)
+      fail("mc", $sformatf("lane %0d group %0d of block %0d: tile 0x%09h leaves %0.1f core cycles after its request, SLOT_TIMEOUT %0d allows %0d to %0.1f",
+                           lane, position[lane], head, tile, cycles, timeout, timeout, limit));
+    timed_groups[tile]++;
+    if (timed_groups[tile] == 4) begin
+      $display("[%0.3f ns] tile 0x%09h timed out on lane %0d: last group %0.1f core cycles after its request, SLOT_TIMEOUT %0d, limit %0.1f",
+               $realtime, tile, lane, cycles, timeout, limit);
+      timed_request_time.delete(tile);
+    end
+  endfunction
+
   function automatic void take_group(input int lane);
     logic [168:0] entry;
     logic [159:0] samples;
@@ -178,6 +202,8 @@ module pfc_mc_checker
     if (!mc_error[lane] && tile !== '1 && !last_beat_time.exists(tile))
       fail("mc", $sformatf("lane %0d group %0d of block %0d leaves before tile 0x%09h has had all its beats",
                            lane, position[lane], head, tile));
+    if (tile !== '1 && timed_request_time.exists(tile))
+      check_timeout(lane, tile);
 
     if (entry[160])
       done[lane] = 1;

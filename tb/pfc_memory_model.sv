@@ -435,6 +435,11 @@ module pfc_memory_model
                                first_fetch: first, beats_left: 4, lost: 0, poisoned: 0, kept: 4'h0, kind: 0};
       latency = latency_cycles;
       if (first && injected_tile.exists(tiles[i])) begin
+        if (find_injection(tiles[i], KIND_TIMED_DROP) >= 0) begin
+          timed_request_time[tiles[i]] = $realtime - core_period_ns / 2.0;
+          timed_timeout[tiles[i]] = slot_timeout_cycles;
+          timed_groups[tiles[i]] = 0;
+        end
         k = find_injection(tiles[i], KIND_LATENCY);
         if (k >= 0)
           latency = own_injections[k].position;
@@ -520,7 +525,7 @@ module pfc_memory_model
               1: lane[own_injections[k].position] ^= 1'b1;
               2: lane[own_injections[k].position +: 2] ^= 2'b11;
               3: lane[15:14] ^= 2'b11;
-              4: skip = 1;
+              4, KIND_TIMED_DROP: skip = 1;
               default: ;
             endcase
           end

@@ -6,7 +6,7 @@ of the partition ``pfc_channel`` (``u_channel0`` to ``u_channel3``) and is the b
 places. The partition's own views come with it, because the top's netlist, parasitics and timing
 views stop at the partition's pins. Both levels are in ASAP7, the partition on M1 to M5 and the
 top on M1 to M7. Ports, their timing and the link windows are given in the specification
-(sections Clocks, Return link window and Request link window) and in ``doc/interface.rst``.
+(sections Clocks, Return link window and Request link window) and in the interface specification.
 
 Hand-off
 --------
@@ -82,10 +82,13 @@ Modes
 
 ``func`` holds ``test_mode`` and ``scan_en`` at 0 by case analysis and runs ``core_clk``, the four
 ``chN_rx_clk``, the forwarded ``chN_txc`` and ``apb_clk``. ``shift`` holds both at 1, and
-``scan_clk`` is then the only clock. The SDC files source the sign-off tool's helper
-``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` refers the port delays to the mean clock
-arrival at the level's registers. Outside our environment that procedure must be supplied, or
-the port delays referred to the clock with the SoC's own latency.
+``scan_clk`` is then the only clock. In OpenSTA, time shift hold with
+``unset_case_analysis [get_ports scan_en]`` after the SDC, because with ``scan_en`` held at 1 the
+kit's clock gates pass no clock and the registers behind them go untimed. Our own flat timing does
+the same. The SDC files source the sign-off tool's helper ``/opt/signoff/sdc.tcl``, whose
+``at_mean_arrival`` refers the port delays to the mean clock arrival at the level's registers.
+Outside our environment that procedure must be supplied, or the port delays referred to the clock
+with the SoC's own latency.
 
 Timing views
 ~~~~~~~~~~~~
@@ -107,12 +110,13 @@ clock tree path attribute is added on top. ``write_timing_model`` gets several a
   integrator creates the forwarded clock on that pin, as ``constraints/giglio_pfc.func.sdc`` does.
 
 The partition's views are compared with flat timing of its netlist and SPEF at SS and FF by
-``make -f flow/flow.mk pfc_channel-views-check``, which fails on a difference over 5 ps. On the
-final partition (flow variant ``eco``) all 1,824 figures agreed within 0.06 ps, apart from the
-lane credit below. The top has no such target yet. We compared its views once with timing of the
-top's own netlist, in which the partitions are views too, on the database after global routing
-with estimated parasitics, at SS and FF. Every port figure agreed within 0.01 ps, apart from the
-request lanes and ``scan_out`` below.
+``make pfc_channel-views-check``, 1,824 figures at each corner, the lanes against flat timing less
+the lane credit below. It fails on a difference over 5 ps or a figure missing on either side. The
+comparison is made again on each finished layout of the partition, now the flow variant ``eco2``,
+on which it passes at SS and FF. The top has no such target yet. We compared its views once with
+timing of the top's own netlist, in which the partitions are views too, on the database after
+global routing with estimated parasitics, at SS and FF. Every port figure agreed within 0.01 ps,
+apart from the request lanes and ``scan_out`` below.
 
 Known limits
 ~~~~~~~~~~~~
@@ -124,7 +128,7 @@ the credit is 40.0 ps at SS and 22.5 ps at FF, so a lane that passes flat by 7 p
 33 ps through the view. Through the top's view the lanes also lose the credit of the top's own
 tree, 49 to 51 ps in all at SS and 31 to 36 ps at FF in the comparison above. The lane window
 is therefore judged by flat timing, at the partition's pins by the lane skew report and at the
-top's pins by ``make flat-timing`` (see ``doc/levels.rst``). A timing run of the SoC on the
+top's pins by ``make flat-timing`` (see Checks across the levels). A timing run of the SoC on the
 views will report the lanes as failing by about this amount.
 
 The return link's window depends on the spread of clock minus data at the 154 capture flops,

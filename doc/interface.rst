@@ -114,11 +114,12 @@ in 1/16 luma sample.
      - reserved
      - must be 0
 
-A record with ``log2_width`` or ``log2_height`` below 2, or with a reserved bit set, is a
-record error. It is accepted, counted (``RECORD_ERRORS``), raises ``IRQ_STATUS.RECORD_ERROR``
-and gives no blocks. A record with neither list in use (an intra CU) is accepted and gives
-no blocks. The parser guarantees that the CU lies inside the picture and that ``x`` and ``y``
-are multiples of the CU size; the block does not check either.
+A record with ``log2_width`` or ``log2_height`` below 2, or with a reserved bit set, is a record
+error. It is taken at the port like any other record and gives no blocks. It is counted in
+``RECORD_ERRORS``, and raises ``IRQ_STATUS.RECORD_ERROR``, when the mapper reaches it, which can be
+hundreds of cycles after its transfer. A record with neither list in use (an intra CU) is accepted
+and gives no blocks. The parser guarantees that the CU lies inside the picture and that ``x`` and
+``y`` are multiples of the CU size; the block does not check either.
 
 Blocks and tiles
 ----------------
@@ -204,8 +205,13 @@ Requests can meet on one resource in the following cases, with the outcomes give
    * - beats of one slot interleaved with beats of others
      - allowed in any order. A slot lands when all four of its beats have arrived.
    * - two fetches with neighbouring channel-local addresses
-     - merged into one paired request when the second arrives while the first is queued and
-       unpaired. The order of the returns is free.
+     - merged into one paired request, with the oldest unpaired fetch when several qualify.
+       Counted in rising edges of ``core_clk``, a fetch taken at the partition's fetch port at
+       least six edges before the first edge at which the earlier, unpaired request is sampled
+       on ``tx_lane`` is merged into it, and one taken later is not. A paired request waits for
+       the full pacing credit, so a merged fetch is in fact always taken at least ten edges
+       before its request is sampled. A link reset that holds a request after it has left the
+       queue delays it further without merging. The order of the returns is free.
    * - an APB write to a configuration register while ``CTRL.ENABLE`` is 1
      - refused with ``pslverr`` = 1. The register keeps its value.
    * - ``mc_ready`` low in the cycle a block retires
@@ -227,7 +233,9 @@ Return link
 Each return link carries one 16-byte beat per ``rx_clk`` cycle. The memory side launches the
 lanes on the rising edge of ``chN_rx_clk``, each within 80 ps of the edge at the pin, and the
 block captures them on the falling edge. The duty cycle of ``chN_rx_clk`` at the pin is 47% to
-53%. An idle link sends all zeros.
+53%. An idle link sends all zeros. ``chN_rx_clk`` runs continuously, also while the link is
+idle, because the return path needs three more rising edges after the one that launches a
+tile's last beat to land the tile, and a link reset is released on that clock.
 
 .. list-table::
    :header-rows: 1
@@ -263,13 +271,18 @@ an uncorrectable read by inverting check bits 15 and 14.
    * - beat received
      - effect
    * - clean or corrected, valid, current epoch
-     - written. A corrected beat counts in ``CORRECTED``.
+     - written
    * - uncorrectable in code A
-     - dropped and counted in ``DROPPED``. Its slot ends by the timeout.
+     - dropped, whatever its valid and epoch lanes show, counted in ``DROPPED`` and raises
+       ``IRQ_STATUS.DROP[N]``. Its slot ends by the timeout.
    * - uncorrectable in code B only
      - written, and the slot lands poisoned (``POISONED``).
    * - valid = 0 or an old epoch
      - ignored.
+
+A taken beat in which either code corrected a bit, check bits included, counts in
+``CORRECTED``, also when code B then poisons its slot. Beats with valid 0 or an old epoch never
+count there. While the link is in reset the return path takes no beat and counts none.
 
 Beat ``b`` of slot ``s`` holds words ``2b`` and ``2b + 1`` of the tile, as data[63:0] and
 data[127:64]. The beats of a tile can come in any order and interleaved with other tiles.
@@ -321,17 +334,23 @@ A tile is 512 bits in eight 64-bit words, bit 0 being bit 0 of word 0. Bits [63:
 residuals follow from bit 64, group after group, each group holding 16 residuals of ``k`` bits,
 LSB first. Sample ``i`` of a group is ``(base + residual i) mod 1024``. A tile with a width above
 10, or with ``64 + 16 (k0 + k1 + k2 + k3)`` above 512, overruns. Its four groups leave with
-``mc_error`` set and counted in ``OVERRUNS``.
+``mc_error`` set, and the use counts in ``OVERRUNS``.
 
 Slot life and errors
 --------------------
 
-A slot that has been requested and has not landed after ``SLOT_TIMEOUT`` core cycles lands
-poisoned at most a quarter of that time later. It is counted in ``TIMEOUTS``, raises
-``IRQ_STATUS.TIMEOUT[N]`` and is held out of use until the link's next reset, because a late beat
-for it could still arrive in the same epoch. When eight slots of one link are held out,
-``IRQ_STATUS.WITHHELD[N]`` is raised. Software must then reset that link (``chN_rx_rst_n``),
-because the link can run out of slots and stop.
+A slot whose tile has not come back lands poisoned at the fifth quarter boundary counted from the
+cycle its request left, a quarter being ``SLOT_TIMEOUT`` / 4 core cycles rounded up. For a multiple
+of four that is between ``SLOT_TIMEOUT`` and 1.25 times it after the request. The slot is counted in
+``TIMEOUTS``, raises ``IRQ_STATUS.TIMEOUT[N]`` and is held out of use until the link's next reset,
+because a late beat for it could still arrive in the same epoch. When eight slots of one link are
+held out, ``IRQ_STATUS.WITHHELD[N]`` is raised. Software must then reset that link
+(``chN_rx_rst_n``), because the link can run out of slots and stop.
+
+A ``SLOT_TIMEOUT`` captured while slots are outstanding (see Registers) takes effect at the end
+of the current quarter when it is higher. When it is lower it takes effect within a few cycles
+of its capture, and the current quarter ends at most one new quarter later. Such a slot lands
+between the lower of the two values and 1.25 times the higher after its request left.
 
 A tile that lands poisoned is dropped from the recent list at once, so a later block fetches it
 again. Blocks that already share the slot receive its groups with ``mc_error``.
@@ -340,7 +359,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer in its own domain.
-No port accepts a transfer, and no output presents one, while the logic behind it is in reset.
+No port of ``giglio_pfc`` accepts a transfer, and no output presents one, while the logic behind
+it is in reset. The partition's own outputs go idle at the first ``core_clk`` edge of the reset
+(see Partition ports).
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +374,7 @@ No port accepts a transfer, and no output presents one, while the logic behind i
        the core is disabled until it sees ``CTRL.ENABLE`` again, when it captures the
        configuration anew. ``cu_ready``, ``mc_valid``, ``mc_end`` and request
        valid stay low. The memory side must be reset with it, so no return for an earlier
-       request arrives later.
+       request arrives later. It counts no link reset and raises no ``LINK_RESET`` interrupt.
      - ``cu_ready`` rises once ``CTRL.ENABLE`` has been seen again, a few cycles after the
        release. A record offered then is taken and processed like any other.
    * - ``chN_rx_rst_n``
@@ -367,15 +388,19 @@ No port accepts a transfer, and no output presents one, while the logic behind i
    * - ``apb_rst_n``
      - the registers return to their reset values and ``apb_pready`` stays low. Because
        ``CTRL.ENABLE`` reads 0 again, the core stops taking new records, and blocks in flight
-       finish with the configuration captured at enable.
-     - a transfer starting in the first cycle completes normally.
+       finish with the configuration captured at enable. The counters keep their values.
+     - a transfer can start in the first cycle. It completes after the wait states given under
+       Registers.
 
 Registers
 ---------
 
 The registers sit on ``apb_clk``. Every register transfer completes without wait states, except a
 counter read, which waits while the value is fetched from the core clock domain (about six APB
-cycles). Addresses are byte offsets of 32-bit words.
+cycles), and a transfer that starts as ``apb_rst_n`` is released. Counted from the first rising
+edge of ``apb_clk`` that samples ``apb_rst_n`` high, a transfer whose setup phase ends at that
+edge waits two cycles, and one whose setup phase ends at the next edge waits one. Addresses are
+byte offsets of 32-bit words.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +429,7 @@ cycles). Addresses are byte offsets of 32-bit words.
      - ``SLOT_TIMEOUT``
      - RW, refused while enabled
      - 4096
-     - [15:0] core cycles
+     - [15:0] core cycles, 0 counts as 65536
    * - 0x010
      - ``IRQ_STATUS``
      - W1C
@@ -434,13 +459,13 @@ cycles). Addresses are byte offsets of 32-bit words.
    * - 0x200 + 4 k
      - ``COUNTER[k]``
      - RO
-     - 0
+     - 0 at core reset
      - 32-bit counters, wrapping, listed below
 
-An access to any other address completes with ``pslverr`` = 1, and a read returns 0. A counter
-read while the core is in reset completes with ``pslverr`` = 1 and data 0. The core captures
-``PICTURE_SIZE``, ``SLOT_TIMEOUT`` and the picture table at the rising edge of ``CTRL.ENABLE``
-as it sees it. Interrupt events that come close together on one bit are merged.
+An access to any other address completes with ``pslverr`` = 1, and a read returns 0. A write to
+``STATUS`` or a counter completes with ``pslverr`` = 1. Bits outside the listed fields read as 0
+and ignore writes. A counter read while the core is in reset completes with ``pslverr`` = 1 and
+data 0. Interrupt events that come close together on one bit are merged.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +475,7 @@ as it sees it. Interrupt events that come close together on one bit are merged.
      - counts
    * - 0
      - ``RECORDS``
-     - records accepted
+     - records taken at the port, record errors included
    * - 1
      - ``BLOCKS``
      - blocks retired at the MC port
@@ -462,7 +487,7 @@ as it sees it. Interrupt events that come close together on one bit are merged.
      - tile uses served by the recent list
    * - 4
      - ``RECORD_ERRORS``
-     - records refused for their fields
+     - records with a field error
    * - 8 + 8 N
      - ``REQUESTS[N]``
      - requests sent on link N
@@ -486,7 +511,39 @@ as it sees it. Interrupt events that come close together on one bit are merged.
      - tiles landed poisoned from code B
    * - 15 + 8 N
      - ``OVERRUNS[N]``
-     - tiles whose header overran
+     - tile uses whose header overran, one for each block that reads the tile, poisoned tiles
+       not included
+
+Enable and configuration capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CTRL.ENABLE`` reaches the core through a two-flop synchronizer on ``core_clk``. Once the core
+sees it set, it waits until the record intake and every mapper stage are empty. At that edge it
+captures ``PICTURE_SIZE``, ``SLOT_TIMEOUT`` and the picture table and becomes enabled, and
+``cu_ready`` rises one edge later. Records taken after the capture are mapped with the new
+configuration. Every record taken before it is mapped entirely with the configuration captured
+before, also when an APB reset came in between. Configuration writes are refused while
+``CTRL.ENABLE`` is 1, so the values captured are those written before the enable.
+
+The delays below count rising edges of ``core_clk`` after the ``apb_clk`` edge that completes
+the write of ``CTRL.ENABLE``. With the mapper empty, the synchronizer takes the new value at the
+first edge, the core captures and is enabled at the third, and ``cu_ready`` rises after the
+fourth, so the first record can be taken at the fifth. The clocks are asynchronous, so the
+synchronizer can take the value one edge later, and every later step then moves with it. Records
+taken before that are still in the mapper hold the capture back until the mapper is empty, and
+the mapper stalls while a lane has no free slot or 256 blocks are in flight.
+
+``STATUS.CORE_ENABLED`` follows the core's enable through a two-flop synchronizer on
+``apb_clk``. It changes at the second ``apb_clk`` edge after the enable changes, or the third
+when the synchronizer takes it one edge later, and a read returns the new value when its setup
+phase ends at a later edge. With the mapper empty the core is enabled within 4 ns of the write,
+inside the same APB cycle, so a read whose setup phase ends at the third ``apb_clk`` edge after
+the write completes returns 1, and one that ends at the first or second returns 0.
+
+Writing ``CTRL.ENABLE`` = 0 disables the core at the third ``core_clk`` edge, counted as above,
+and ``cu_ready`` falls after the fourth, so a record can still be taken at the fourth edge.
+Records already taken are mapped with the configuration they were taken under, and their blocks
+are delivered as usual. ``STATUS.CORE_ENABLED`` falls with the same delays as it rises.
 
 Partition ports
 ---------------
@@ -545,3 +602,12 @@ both sides of the boundary.
      - out
      - 1 to 2
      - counter events
+
+The group stream carries one entry a cycle, marked by ``group_valid``. An empty emit gives one
+entry with ``group_valid``, ``group_marker`` and ``group_last`` set and its block number, and
+takes a credit like a group. The partition starts with eight credits and gets one back for each
+cycle with ``group_credit`` high.
+
+The partition's outputs are registered with a synchronous reset, so they are idle from the first
+``core_clk`` edge after ``core_rst_n`` falls. The request lanes (``tx_lane``) are gated with the
+reset and go idle at once. This is harmless inside the top, whose own ports go idle at once.

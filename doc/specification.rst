@@ -156,6 +156,13 @@ queue holds the burst from the mapper and gives neighbours time to pair. Neighbo
 channel are tiles four columns apart, which is what two horizontally adjacent 16 x 16 blocks
 fetch.
 
+A fetch taken at the port spends its first cycle in the port register, where its two neighbour
+addresses are formed, and its second in the increment stage, whose neighbours are compared with
+every entry. In the third cycle the insert stage merges it or appends it. An entry that leaves
+the queue in a cycle is on the request lanes two cycles later, through the request stage and the
+launch flops. A fetch therefore merges only into an entry that has not left by its insert cycle,
+which the interface specification states as a window at the ports (section MC port).
+
 Partition return path
 ---------------------
 
@@ -195,8 +202,10 @@ Timeout
 -------
 
 A sent slot that has not landed after ``SLOT_TIMEOUT`` core cycles (4096 after reset) lands
-poisoned. The timer ticks every quarter of the timeout and each slot keeps a small age, so the
-slot lands between 1 and 1.25 times the timeout after its request left. A timed-out slot stays
+poisoned. The timer ticks every quarter of the timeout, rounded up to whole cycles, and each
+slot keeps a small age, so the slot lands between 1 and 1.25 times the timeout after its request
+left, plus the rounding of the quarter. A new, lower timeout restarts the current quarter at once,
+so it takes effect within a few cycles of its capture. A timed-out slot stays
 out of the free pool until the link's next reset, because a late beat in the same epoch could
 still write it. When eight slots of one link are held out, the interrupt asks software to reset
 the link.
@@ -304,8 +313,10 @@ Resets
 Resets are active low, asserted asynchronously and released through ``pfc_reset_sync`` in each
 domain. The rx domain's reset is ``chN_rx_rst_n`` combined with ``core_rst_n``, so a core reset
 also resets the return paths. All other registers use a synchronous reset, because the kit's
-scan flops have no asynchronous reset. Ports that accept or present transfers are held idle
-while their domain's synchronized reset is asserted.
+scan flops have no asynchronous reset. The top's ports that accept or present transfers, and
+the request lanes, are gated with their domain's synchronized reset, so they go idle as soon as
+it asserts. The partition's other outputs are registered and go idle at the first ``core_clk``
+edge of the reset (interface specification, section Partition ports).
 
 Modes and scan
 --------------
@@ -320,25 +331,37 @@ latch, and no chain ends on a synchronizer's first stage.
 Floorplan
 ---------
 
-The block is a long rectangle. The four partitions sit in a row along the south edge, partition 0
-at the west, with 5 um channels, and the top's strip runs above them.
+The block is a long rectangle. The four partitions sit in a row along the south edge, partition
+0 at the west, with 5.04 um channels, and the top's strip runs above them.
 
 The partition outline is sized from the placed area, not the synthesized one, because scan, the
-macros' hold buffers, the clock tree and repair add 20 to 30%. At the planned 24,000 cells of
-about 0.10 um2, 1.3 times that once placed, and four 281 um2 macros, 53% utilization gives
-about 8,000 um2, which at 3:1 is about 155 x 52 um. The first synthesis count replaces these
-figures, and the outline is fixed at RTL freeze.
+macros' hold buffers, the clock tree and repair add 20 to 30%. The first synthesis, at a queue
+depth of 32, gave 3,651 um2 of standard cells (26,978 cells). With 1.3 times that once placed and
+four 281 um2 macros, 53% utilization needs 11,077 um2, which at 3:1 is a core of 183.168 x
+60.48 um. With 1.08 um around it for the pins the partition is 185.328 x 62.64 um.
 
 Inside a partition, the capture block and the return path lie along the south-west, below the
 rx pins, and the request queue and launch flops along the south-east, below the tx pins. The four
 slot macros stand in a row across the middle with their pins facing the read and write logic,
 and the decompressor lies between them and the north edge, where the group stream leaves.
 
-The descriptor macros are 16.7 x 42 um, so the strip is about 52 um high and the die about
-640 x 109 um. Each descriptor macro stands at the west end of its lane's stretch of the strip,
-mirrored so that its pins face east into the lane slice. The mapper, intake, merge, head tracker
-and the ``core_clk`` root are in the middle of the strip against the north edge, and the
-registers at its west end.
+Below the partitions run four rows for the link ports' buffers, each under its own pin, and the
+partitions' 2 um row halo above them, 3.24 um in all. The strip is 52.11 um high, which holds the
+descriptor macros (16.72 x 42 um) and the merge, and the die keeps 1.08 um at each edge for the
+pins. Up, that gives 1.08 + 3.24 + 62.64 + 52.11 + 1.08 = 120.15 um. Across, the four partitions
+and three channels take 756.43 um, and with the pin margins and each partition's origin on the
+48 nm grid of the M5 tracks that carry its pins, the die is 758.646 um wide. Both outlines,
+185.328 x 62.64 um for the partition and 758.646 x 120.15 um for the top, are fixed at RTL
+freeze.
+
+The descriptor macros stand in the strip just above their partitions. Those of lanes 0 and
+1 stand at the west ends of their lanes' stretches, mirrored (MY) so that their pins face east
+into the lane slice. Those of lanes 2 and 3 stand at the east ends in R0, with their pins facing
+west. This keeps the middle of the strip, from x = 208 to 550 um, free of macros, because a macro
+leaves only 10 um of the strip above it to M1 to M4 and the merge gathers all four lanes there.
+``core_clk`` enters within 1 um of the centre of the north edge, the record and sample ports
+within 160 um of it, and the APB and test ports on the west edge beside the strip. The strip's
+logic has no placement regions of its own.
 
 The SoC's thermal monitor needs a 20 um square keep-out whose lower-left corner lies 70 um east
 of partition 1's west edge and 8 um above the partitions' north edges. Nothing of ours is inside

@@ -160,15 +160,19 @@ if {$spread > $spread_limit} {
 # meets LANE_SKEW_LATE = 6.8 and LANE_SKEW_EARLY = -27 exactly when it meets the SDC.
 set late {}
 set early {}
-foreach port [get_ports tx_lane*] {
-  set setup [lindex [find_timing_paths -to $port -path_delay max] 0]
-  set hold [lindex [find_timing_paths -to $port -path_delay min] 0]
-  if {$setup eq "" || $hold eq ""} {
-    puts "lane skew: FAIL, no timed path to [get_full_name $port]"
+# A path end lives only until the next search, so each slack is read before the next one.
+proc lane_slack {port delay} {
+  set path [lindex [find_timing_paths -to $port -path_delay $delay] 0]
+  if {$path eq ""} {
+    puts "lane skew: FAIL, no timed $delay path to [get_full_name $port]"
     exit 1
   }
-  lappend late [expr {6.8 - [get_property $setup slack]}]
-  lappend early [expr {[get_property $hold slack] - 27.0}]
+  get_property $path slack
+}
+
+foreach port [get_ports tx_lane*] {
+  lappend late [expr {6.8 - [lane_slack $port max]}]
+  lappend early [expr {[lane_slack $port min] - 27.0}]
 }
 require $late "request lanes"
 set latest [tcl::mathfunc::max {*}$late]

@@ -66,13 +66,14 @@ export SCAN_CHAINS = 8
 
 # Clock tree
 # Every core_clk sink of both levels must see 595 ps at SS, and every rx_clk sink 350 ps. The
-# partitions' own insertions at SS are taken from their routed trees, and their clock pins are
-# balanced to the difference. Timing is repaired only after the SDC has been read again with the
-# tree built, because the port budgets count from the mean clock arrival.
+# partitions' own insertions at SS are the mean arrivals of their routed trees (make
+# pfc_channel-lane-skew on the ninth pass's partition: 328.3 ps core_clk, 332.6 ps rx_clk), and
+# their clock pins are balanced to the difference. Timing is repaired only after the SDC has been
+# read again with the tree built, because the port budgets count from the mean clock arrival.
 export CORE_CLOCK_INSERTION = 595
 export RX_CLOCK_INSERTION = 350
-export PARTITION_CORE_INSERTION = 333
-export PARTITION_RX_INSERTION = 339
+export PARTITION_CORE_INSERTION = 328
+export PARTITION_RX_INSERTION = 333
 export CLOCK_REPEATER = BUFx12_ASAP7_75t_L
 export CLOCK_REPEATER_DISTANCE = 90
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl

@@ -3,12 +3,13 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= 6
 CHECK_BUILD ?= build/check
 
-# The partition's finished layout is its second ECO round (flow/pfc_channel/eco_second.mk), the
+# The partition's finished layout is its third ECO round (flow/pfc_channel/eco_third.mk), the
 # top's its fourth (flow/giglio_pfc/eco_fourth.mk).
-PFC_CHANNEL_VARIANT ?= eco2
+PFC_CHANNEL_VARIANT ?= eco3
 GIGLIO_PFC_VARIANT ?= eco4
 include flow/flow.mk
 include flow/pfc_channel/eco_second.mk
+include flow/pfc_channel/eco_third.mk
 include flow/giglio_pfc/eco_second.mk
 include flow/giglio_pfc/eco_third.mk
 include flow/giglio_pfc/eco_fourth.mk

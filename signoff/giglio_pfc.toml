@@ -8,7 +8,7 @@ patience = 3
 stage = "6_final"
 variant = "eco4"
 flow = "build/flow"
-partition = "build/flow/results/asap7/pfc_channel/eco2"
+partition = "build/flow/results/asap7/pfc_channel/eco3"
 slow_view = "pfc_channel_slow"
 typical_view = "pfc_channel_typical"
 fast_view = "pfc_channel_fast"
@@ -18,10 +18,10 @@ synth = "$flow/results/asap7/giglio_pfc/base/1_2_yosys.v"
 odb = "$flow/results/asap7/giglio_pfc/$variant/$stage.odb"
 gds = "$flow/results/asap7/giglio_pfc/$variant/6_final.gds"
 
-# Each partition draws the power of its own sign-off run on the rated workload (41.90 mW at TT,
-# sixth pass, the partition's second ECO round), since its timing views carry none.
+# Each partition draws the power of its own sign-off run on the rated workload (41.83 mW at TT,
+# ninth pass, the partition's third ECO round), since its timing views carry none.
 [power]
-macro_mw.pfc_channel = 41.90
+macro_mw.pfc_channel = 41.83
 
 # Modes
 [[mode]]

@@ -5,7 +5,7 @@ design = "designs/pfc_channel.json"
 [vars]
 stage = "6_final"
 flow = "build/flow"
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "$flow/results/asap7/pfc_channel/base/1_2_yosys.v"

@@ -2,59 +2,10 @@
 source $::env(FLOW_VARS)
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [file normalize [info script]]]/../eco_route.tcl
-load_design 6_final.odb 6_final.sdc
+source [file dirname [file normalize [info script]]]/eco_cells.tcl
+set before [eco_open 6_final.sdc $::env(RESULTS_DIR)/6_final.spef]
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return NULL
-}
-
-# A new cell of the given master drives the given loads from their net, placed at their centre
-# or next to another cell.
-proc drive_loads {name master loads {near NULL}} {
-  set block [ord::get_db_block]
-  set net [[lindex $loads 0] getNet]
-  set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType [$net getSigType]
-  set x 0
-  set y 0
-  foreach iterm $loads {
-    set box [[$iterm getInst] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-    $iterm disconnect
-    $iterm connect $output
-  }
-  if {$near ne "NULL"} {
-    set x [expr {[[$near getBBox] xMin] * [llength $loads]}]
-    set y [expr {[[$near getBBox] yMin] * [llength $loads]}]
-  }
-  $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $output
-  return $inst
-}
-
-# Starting point, to tell new, resized and moved cells from the rest after the edits
-remove_fillers
-set before [eco_snapshot]
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
-
-# Extracted parasitics
-# The kit has one set of extraction rules, so both corners read the same SPEF.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
-set_propagated_clock [all_clocks]
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 # Clock leaves
 # Once routed, ten leaves reached some of their registers at 60 to 118 ps of slew at SS (up to

@@ -2,55 +2,11 @@
 source $::env(FLOW_VARS)
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [file normalize [info script]]]/../eco_route.tcl
+source [file dirname [file normalize [info script]]]/eco_cells.tcl
 set ::env(RESULTS_DIR) $::env(ECO_BASE)
-load_design 6_final.odb 6_1_fill.sdc
+set before [eco_open 6_1_fill.sdc $::env(ECO_BASE)/6_final.spef]
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return NULL
-}
-
-# A new cell of the given master drives the given loads, placed at their centre, from the net
-# given or else from the loads' own net.
-proc drive_loads {name master loads {input ""}} {
-  set block [ord::get_db_block]
-  set net [[lindex $loads 0] getNet]
-  if {$input eq ""} { set input $net }
-  set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType [$net getSigType]
-  set x 0
-  set y 0
-  foreach iterm $loads {
-    set box [[$iterm getInst] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-    $iterm disconnect
-    $iterm connect $output
-  }
-  $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  return $inst
-}
-
-remove_fillers
-set before [eco_snapshot]
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
-
-# Extracted parasitics
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_BASE)/6_final.spef
-}
-set_propagated_clock [all_clocks]
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 # Far clock pins
 # On the ninth pass's layout five request path registers (sent_first_slot and sent_second_slot)
@@ -70,7 +26,7 @@ foreach pin [all_registers -clock_pins] {
 set index 0
 dict for {leaf loads} $far {
   puts "Clock leaf [$leaf getName]: a leaf of its own for [llength $loads] registers"
-  drive_loads far_clock_leaf_[incr index] $relief_master $loads [[$leaf findITerm A] getNet]
+  drive_loads far_clock_leaf_[incr index] $relief_master $loads NULL [[$leaf findITerm A] getNet]
 }
 
 # Shift hold on the write pointer synchronizer

@@ -411,6 +411,36 @@ the stage did not produce that figure.
      - 0 router violations; drc and lvs pass
      - 68.8%
      - ``eighth_pass.rst``
+   * - ``pfc_channel``
+     - ninth pass, RTL of fec7e8c, second ECO round (``eco2``), fec7e8c
+     - sign-off, FAIL (clock slew at TT)
+     - -0.7 lane outputs at SS; -2.6 at FF
+     - 0 registers
+     - -4.0 FF func, -5.3 FF shift
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 49.7%
+     - ``ninth_pass.rst``
+   * - ``pfc_channel``
+     - ninth pass, third ECO round (``eco3``), 8337bb9
+     - sign-off, OPEN
+     - -0.7 lane outputs at SS; -2.6 at FF
+     - 0 registers
+     - +0.3
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 49.7%
+     - ``ninth_pass.rst``
+   * - ``giglio_pfc``
+     - ninth pass, RTL of fec7e8c, partition insertions 328 / 333 ps, e148dd6
+     - global route
+     - -164.0
+     - -15,199.2
+     - 12,233 hold cells after the tree
+     - 0
+     - \-
+     - \-
+     - ``ninth_pass.rst``
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each level, written by
 ``signoff run --record``, which the ``record`` check compares later runs with.

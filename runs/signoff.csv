@@ -29,17 +29,17 @@ pfc_channel,bench_port_groups_per_cycle,3.985
 pfc_channel,bench_return_gbytes_per_s,68.23
 pfc_channel,bench_window_end_ns,6383.6
 pfc_channel,bench_window_start_ns,1736.7
-pfc_channel,cell_area_um2,4328.42
+pfc_channel,cell_area_um2,4323.47
 pfc_channel,core_area_um2,11078
 pfc_channel,die_area_um2,11608.9
 pfc_channel,excepted_endpoints,249
 pfc_channel,exceptions,19
-pfc_channel,hold_slack_ns,0.001463
+pfc_channel,hold_slack_ns,0.000349
 pfc_channel,max_delays_ns,10.938
 pfc_channel,multicycles,-1
 pfc_channel,period_ns,0.938
-pfc_channel,power_mw,41.8957
-pfc_channel,setup_slack_ns,-0.004096
-pfc_channel,synth_cells,26104
+pfc_channel,power_mw,41.8261
+pfc_channel,setup_slack_ns,-0.002617
+pfc_channel,synth_cells,26085
 pfc_channel,timed_endpoints,20773
-pfc_channel,wire_length_um,211164
+pfc_channel,wire_length_um,210428

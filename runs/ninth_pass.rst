@@ -1,0 +1,212 @@
+Ninth pass: both levels from the RTL of commit fec7e8c
+======================================================
+
+Figures are at SS with 5% OCV and the setup uncertainty unless a corner is named.
+
+Two faults in the RTL were mended at commit fec7e8c, so both levels are laid out again from that
+RTL. The work area held no earlier layout when the pass began, and every stage ran from
+synthesis.
+
+RTL changes and their runs (commits fec7e8c, e090520)
+-----------------------------------------------------
+
+- Slot timeout: the quarter tick counter took a new period only when it ran out, so after a
+  lower ``SLOT_TIMEOUT`` it first counted down the old quarter (1,023 cycles after the reset value
+  4096). It now reloads whenever it stands above the new period.
+- Configuration capture: the core copied the picture table at the first cycle it saw
+  ``CTRL.ENABLE`` again, while records taken under the old table were still in the intake and the
+  mapper, which reads the copy live. The capture and the core's enable now wait until the mapper's
+  ``busy`` is low.
+
+The bench gained two runs, which stand as an extra bench in both sign-off configurations,
+because a design's bench holds twelve runs at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL before fec7e8c
+     - RTL of fec7e8c
+   * - ``timeout_change``
+     - every link's lost tile leaves 182 cycles after its request under ``SLOT_TIMEOUT`` 100
+       (at most 142 allowed) and 418 under 31 (at most 57): BENCH FAIL, 32 errors
+     - 123 and 46 cycles: BENCH PASS
+   * - ``config_change``
+     - from block 42 on, groups from the second table's addresses: BENCH FAIL, 45,312 errors
+     - BENCH PASS
+
+``signoff run signoff/giglio_pfc.toml --only lock,design,bench,coverage,mutants -j 4`` (own
+``--out``): every check passes. The first run left one control mutant alive,
+``tick_count > tick_period`` stuck at 0 in partition 1's slot manager, since every lost tile of
+``timeout_change`` was then on link 0. The run now loses a tile on every link, and the repeat
+caught that mutant (``test=timeout_change``); mutants 100% of all and 95% of control by the
+design's own bench. The partition's run gave bench 17 of 17, coverage 100% of lines and
+branches, and mutants 86.7% and 90.0%.
+
+Own checks (commits 01aeef7, 4d32b0e, f735399)
+----------------------------------------------
+
+``make pfc_channel-lane-skew`` printed its figures and compared none with a limit, and its recipe
+kept ``tee``'s status. It now holds port registers to 25 ps from their clock's mean, the return
+link's spread to 40 ps and the request lanes to +6.8 / -27 ps of ``txc``, runs both corners and
+fails on a miss or a failed session. Its first run on the new partition crashed at FF (signal 11
+in ``getProperty``): the two path ends of a lane were searched before either slack was read, and
+a path end does not outlive the next search. The target failed on that crash, as it must
+(session exit status 139), and gave a wrong +6.5 ps at SS; each slack is now read after its own
+search.
+
+The same audit of the other own checks made flat timing, clock levels, final layout, the
+floorplan check, the bench figures, the views comparison, scan shift and the four-state check
+fail on a limit that is not a number, a stopped session, a missing input or an empty
+measurement. Bad inputs seen failing (``make levels-bad-inputs LEVELS_BAD_CASES=...``)::
+
+    FAIL bench_latency_cycles is '14.4', not a number to hold at most 21.0 core cycles
+    FAIL .../views/flat_stopped.txt has no end line, so its session stopped; see the log beside it
+    FAIL tx lane against txc max tx_lane[0] - worst: flat -5.61, view -4.61, difference 1.00 ps, tolerance 0.5 ps
+
+The cases that read a routed database of both levels wait for the top's new layout.
+
+Partition: flow and the first two rounds
+----------------------------------------
+
+``make giglio_pfc-partition FLOW_CORES=8`` (synthesis to the second round and its views), on
+flow inputs whose content stamp (``flow/stamp.sh``) is the same at every commit from fec7e8c on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - 0:51
+     - 26,085 cells
+   * - global route
+     - 6:14
+     - no overflow
+   * - detailed route
+     - 39:58, peak 16.0 GB
+     - 12,018 → 1,903 → 1,450 → 68 → 17 → 14 → 14 → 0 violations
+   * - finish
+     - 1:58
+     - worst setup slack +9.63 ps in the flow's report
+   * - first round (``eco``)
+     - 22 min
+     - 22 new, resized or moved cells, 40 nets routed again, violations 749 → 332 → 318 → 2 →
+       1 → 1 → 0; +14.45 ps
+   * - second round (``eco2``)
+     - 2 min
+     - the capture sub-tree's buffers in SLVT, no wire changed
+
+``signoff run signoff/pfc_channel.toml -j 4 --record`` on ``eco2``: SIGNOFF FAIL, 25 passed;
+failed: clocks; open: slack, electrical.
+
+- clocks: 5 of 4,884 clock pins over 60 ps of slew at TT, worst 89.6 ps, in both modes. They are
+  the request path's ``sent_first_slot`` and ``sent_second_slot`` registers, placed 42 um from
+  their leaf ``clkbuf_2_1__f_u_request_path.request_clk`` (92 ps at SS in a probe).
+- slack: output setup of the request lanes -0.7 ps at SS, -1.2 ps at TT and -2.6 ps at FF (lane
+  43; sixth pass -2.2, -2.6 and -4.1 ps); hold at FF -4.0 ps in func (the scan input of
+  ``u_queue.g_entry[26].address[0]``) and -5.3 ps in shift (the write pointer synchronizer's
+  first stages, -4.8 to -5.3 ps, and the same scan input).
+- electrical: the lanes' port buffers, as before (pending).
+- Passes: drc (36 of 133 windows), lvs, routing, IR, power (41.83 mW), equivalence, gate
+  simulation, bench, coverage, mutants.
+
+Own checks on ``eco2``:
+
+- ``make pfc_channel-lane-skew`` fails, on its figures::
+
+    core_clk  4025 sinks  insertion 284.1 to 433.9, mean 328.3 ps  skew 149.7 ps  318 port registers -38.2 to +7.6 ps from the mean
+    rx_clk     857 sinks  insertion 317.1 to 416.6, mean 332.6 ps  skew 99.6 ps  154 port registers -5.3 to -2.1 ps from the mean
+    return     154 capture flops  clock minus data 209.5 to 241.2 ps  spread 31.7 ps
+    request     49 lanes  txc 407.2 ps after core_clk  lane minus txc: latest 7.5 ps (window 6.8), earliest -26.7 ps (window -27.0)
+    lane skew slow: FAIL, 2 figures over their limits
+    request     49 lanes  txc 229.0 ps after core_clk  lane minus txc: latest 9.4 ps (window 6.8), earliest -10.9 ps (window -27.0)
+    lane skew fast: FAIL, 1 figures over their limits
+
+  The capture flops now sit within 5.3 ps of the return clock's mean (sixth pass +17.2 to
+  +31.8 ps), and the return spread holds (31.7 ps at SS, 15.7 ps at FF).
+- ``make pfc_channel-views-check``: VIEW CHECK PASS, 1,824 figures at each corner.
+- ``make final-layout-pfc_channel``: passes, 49.7% without fill, SLVT 132 of 29,582 cells
+  (0.45%).
+- ``make scan-shift-pfc_channel``: SCAN PASS, 8 chains of 609 and 610 flops.
+
+The top's clock settings take the partition's new mean arrivals at SS (commit e148dd6):
+``PARTITION_CORE_INSERTION`` 328 ps (was 333) and ``PARTITION_RX_INSERTION`` 333 ps (was 339).
+
+Partition: third round
+----------------------
+
+``make -o pfc_channel-eco2 pfc_channel-eco3 FLOW_CORES=6`` (``flow/pfc_channel/eco_third.tcl``, on
+the second round's final database with its extracted parasitics):
+
+- a leaf of its own (BUFx8) at the centre of the five far registers, fed from their leaf's input,
+  so that the long wire moves up one level;
+- HB1 hold cells on the write pointer synchronizer's four first stages, and on three scan inputs
+  under 3 ps at FF (``g_entry[26].address[0]``, ``read_count[3]``, ``age[147]``);
+- 8 new cells, 16 nets routed again, violations 329 → 210 → 198 → 5 → 0, 30 min on 6 threads.
+  The flow's finish report gives +0.04 ps of setup at SS, on the path from ``u_queue.head[1]``
+  into ``sent_first_slot[2]``, which the old leaf had clocked about 30 ps later.
+
+``signoff run signoff/pfc_channel.toml -j 4 --record`` on ``eco3`` (commit 8337bb9, variant
+switched in the same commit): SIGNOFF OPEN, 26 passed; open: slack, electrical.
+
+- clocks: 13 of 13 items pass; no clock pin over 60 ps at TT.
+- slack: 39 of 42 items pass. Every hold item passes (worst +0.3 ps). The three open items are
+  the request lanes' output setup: -0.7 ps at SS (1 of 256 endpoints), -1.2 ps at TT (4) and
+  -2.6 ps at FF (13), lane 43.
+- electrical: the lanes' port buffers (pending, as before).
+- Passes: drc (0 violations on 36 of 133 windows), lvs, routing, IR (0.37% on VDD, 0.40% on
+  VSS), power (41.83 mW), equivalence, gate simulation, bench, coverage (100% of lines and
+  branches), mutants (86.7% and 90.0%), crossings, sdc, exceptions.
+
+Own checks on ``eco3``:
+
+- ``make pfc_channel-lane-skew`` fails, on the same figures as on ``eco2``: request lanes
+  +7.5 / -26.7 ps at SS and +9.4 / -10.9 ps at FF (window +6.8 / -27), ``core_clk`` port
+  registers -38.1 to +7.6 ps at SS (limit 25); capture flops -5.3 to -2.1 ps, return spread
+  31.7 ps at SS and 15.7 ps at FF; mean insertion 328.7 ps (``core_clk``) and 332.5 ps
+  (``rx_clk``) at SS.
+- ``make pfc_channel-views-check``: VIEW CHECK PASS, 1,824 figures at each corner.
+- ``make final-layout-pfc_channel``: FINAL LAYOUT PASS, 49.7% without fill, SLVT 132 of 29,590
+  cells (0.45%); FLOORPLAN CHECK PASS.
+- ``make scan-shift-pfc_channel``: SCAN PASS.
+
+Top: flow to global route
+-------------------------
+
+``make giglio_pfc-grt FLOW_CORES=8 PARTITION_VIEWS=<copy of the partition's eco2 results>``, at
+commit e148dd6 (the partition's eco3 views, written later, differ from eco2's in their timing
+values only; the LEF is the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - placement and tree
+     - 12,233 hold cells after the tree
+   * - global route
+     - no overflow (total usage 14.9%), 715,962 um of wire; -164.0 ps WNS and -15,199.2 ps TNS
+       in the flow's report (fifth pass: -132.9 ps and -8,609 ps)
+
+From synthesis to the end of global route took about 65 minutes. Detailed routing was started
+from it with ``make giglio_pfc-final FLOW_CORES=12 PARTITION_VIEWS=<copy of the partition's eco3
+results>``.
+
+Not run in this pass so far
+---------------------------
+
+- The top's detailed route to its end, its ECO rounds, its own checks (flat timing, clock
+  levels, final layout, scan shift), its views and its sign-off. The top's figures in the README
+  stay those of the eighth pass.
+- ``make handoff`` and ``make levels``, which read both levels' final databases.
+- ``make -k signoff`` in one piece.
+
+CI
+--
+
+``bash .ci/run`` in a clean clone of commit 8337bb9 with an empty environment: exit 0 (model
+self-test 30 tests, lock not applicable outside the project's tree, design, bench, coverage and
+mutants at both levels, the partition placed, ``FLOORPLAN CHECK PASS``, both early runs), about
+45 minutes beside the top's detailed route.

@@ -9,9 +9,10 @@
 top_eco2_results = $(FLOW_WORK)/results/asap7/giglio_pfc/eco2
 
 # The partition's own insertion from its scan_clk pin at SS, in ps. In shift, scan_clk drives the
-# partition's core tree through its clock mux, so this is that tree's mean: 339.5 ps in make
-# pfc_channel-lane-skew on the fifth pass's partition.
-TOP_ECO_PARTITION_INSERTION ?= 340
+# partition's core tree through its clock mux, so this is that tree's mean: 328.7 ps in make
+# pfc_channel-lane-skew on the ninth pass's partition (339.5 ps on the fifth pass's, which the
+# sixth pass's round used).
+TOP_ECO_PARTITION_INSERTION ?= 329
 
 top_eco2 = cd $(FLOW_HOME) && FLOW_VARS=$(call flow_vars,giglio_pfc) ECO_SCRIPTS=$(FLOW_DIR)/giglio_pfc \
 	ECO_BASE=$(top_eco_results) ECO_RESULTS=$(top_eco2_results) \

@@ -441,6 +441,16 @@ the stage did not produce that figure.
      - \-
      - \-
      - ``ninth_pass.rst``
+   * - ``giglio_pfc``
+     - ninth pass, detailed route and finish, flow inputs of e148dd6
+     - finish
+     - -152.6 (``mc_ready``)
+     - -13,188.7
+     - -132.1 at SS (before the ECO rounds)
+     - 0
+     - 0 router violations
+     - \-
+     - ``ninth_pass.rst``
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each level, written by
 ``signoff run --record``, which the ``record`` check compares later runs with.

@@ -190,15 +190,28 @@ values only; the LEF is the same):
      - no overflow (total usage 14.9%), 715,962 um of wire; -164.0 ps WNS and -15,199.2 ps TNS
        in the flow's report (fifth pass: -132.9 ps and -8,609 ps)
 
-From synthesis to the end of global route took about 65 minutes. Detailed routing was started
-from it with ``make giglio_pfc-final FLOW_CORES=12 PARTITION_VIEWS=<copy of the partition's eco3
-results>``.
+From synthesis to the end of global route took about 65 minutes (tree 44 min, global route
+10 min).
+
+``make giglio_pfc-final FLOW_CORES=12 PARTITION_VIEWS=<copy of the partition's eco3 results>``:
+
+- detailed route 1 h 23 min on 12 threads, peak 29.9 GB; violations 25,718 → 3,600 → 2,423 →
+  119 → 13 → 6 → 4 → 4 → 0 (fifth pass: 2 h 26 min, 26,268 at the first pass);
+- finish report: -152.6 ps WNS, -13,188.7 ps TNS (fifth pass -73.2 ps and -4,035.7 ps). The
+  worst path is ``mc_ready`` into merge head 3's ``head_odd``: the input's budget leaves it
+  420 ps after the mean clock arrival, and it crosses four BUFx12f and the head's AND5 before
+  two more buffers reach the head's XNOR, a known open item that no round closes. The worst hold
+  path is -132.1 ps at SS into a sample register's scan input, behind a sample gate that
+  ``clock_balance.tcl`` delays; the ECO rounds mend hold.
+
+The first ECO round (``make -o giglio_pfc-final giglio_pfc-eco FLOW_CORES=12
+PARTITION_VIEWS=<copy of the partition's eco3 results>``) was started at commit bded833.
 
 Not run in this pass so far
 ---------------------------
 
-- The top's detailed route to its end, its ECO rounds, its own checks (flat timing, clock
-  levels, final layout, scan shift), its views and its sign-off. The top's figures in the README
+- The top's ECO rounds to their end, its own checks (flat timing, clock levels, final layout,
+  scan shift), its views and its sign-off. The top's figures in the README
   stay those of the eighth pass.
 - ``make handoff`` and ``make levels``, which read both levels' final databases.
 - ``make -k signoff`` in one piece.

@@ -112,8 +112,8 @@ clock tree path attribute is added on top. ``write_timing_model`` gets several a
 The partition's views are compared with flat timing of its netlist and SPEF at SS and FF by
 ``make pfc_channel-views-check``, 1,824 figures at each corner, the lanes against flat timing less
 the lane credit below. It fails on a difference over 5 ps or a figure missing on either side. The
-comparison is made again on each finished layout of the partition, now the flow variant ``eco2``,
-on which it passes at SS and FF. The top has no such target yet. We compared its views once with
+comparison is made again on each finished layout of the partition, now the flow variant ``eco3``,
+on which it passes at SS and FF (ninth pass). The top has no such target yet. We compared its views once with
 timing of the top's own netlist, in which the partitions are views too, on the database after
 global routing with estimated parasitics, at SS and FF. Every port figure agreed within 0.01 ps,
 apart from the request lanes and ``scan_out`` below.

@@ -124,8 +124,8 @@ Known limits
 The request lanes lose the partition's shared-clock credit through any Liberty view. Flat
 timing removes the pessimism of the clock path that the launch flops and ``txc`` share, but a
 view carries the lane and ``txc`` as two separate arcs from ``core_clk``. On the final partition
-the credit is 40.0 ps at SS and 22.5 ps at FF, so a lane that passes flat by 7 ps misses by
-33 ps through the view. Through the top's view the lanes also lose the credit of the top's own
+the credit is up to 40.7 ps at SS and 22.7 ps at FF (``make pfc_channel-views-check``, ninth
+pass), so a lane that passes flat by 7 ps misses by about 34 ps through the view. Through the top's view the lanes also lose the credit of the top's own
 tree, 49 to 51 ps in all at SS and 31 to 36 ps at FF in the comparison above. The lane window
 is therefore judged by flat timing, at the partition's pins by the lane skew report and at the
 top's pins by ``make flat-timing`` (see Checks across the levels). A timing run of the SoC on the

@@ -204,14 +204,29 @@ From synthesis to the end of global route took about 65 minutes (tree 44 min, gl
   path is -132.1 ps at SS into a sample register's scan input, behind a sample gate that
   ``clock_balance.tcl`` delays; the ECO rounds mend hold.
 
-The first ECO round (``make -o giglio_pfc-final giglio_pfc-eco FLOW_CORES=12
-PARTITION_VIEWS=<copy of the partition's eco3 results>``) was started at commit bded833.
+Own checks on this base layout, before any ECO round (``make -j4 -k flat-timing clock-levels
+LEVELS_TOP=<the top's base results>`` and ``make scan-shift-giglio_pfc`` on the same), with the
+partition's ``eco3``. They fail, as the earlier passes' base layouts did before their rounds:
+
+- flat timing: func setup -134.6 ps and hold -132.1 ps at SS, -25.7 ps and -106.2 ps at FF;
+  shift hold -505.4 ps at SS and -319.1 ps at FF, worst across partition 0's edge
+  (``u_emit_queue.read_slot[0]`` into ``u_lane0.read_notice_slot[0]``). Both sessions read the
+  SPEF of both levels with 0 warnings and 0 unannotated nets.
+- clock levels at SS: ``core_clk`` over both levels 373.0 to 708.9 ps, mean 570.4 ps (595 +-25
+  ps); the top's sinks mean 566.3 ps and the partitions' 603.3, 561.7, 558.3 and 573.3 ps;
+  6,647 sinks outside 545 to 645 ps. Each ``rx_clk`` 350.7 to 451.0 ps, mean 367.6 to 368.2 ps
+  (eighth pass 379.7 to 430.5 ps), with the read pointer synchronizers at 407.8 ps outside
+  310 to 390 ps.
+- scan shift: SCAN PASS, 35,165 flops on 40 chains, 609 to 1,957 long, every chain shifted end
+  to end on the base netlist.
+
+The first ECO round was started and stopped in its shift session, since the round takes longer
+than was left of the session; it starts again from the routed database.
 
 Not run in this pass so far
 ---------------------------
 
-- The top's ECO rounds to their end, its own checks (flat timing, clock levels, final layout,
-  scan shift), its views and its sign-off. The top's figures in the README
+- The top's ECO rounds, its views and its sign-off. The top's figures in the README
   stay those of the eighth pass.
 - ``make handoff`` and ``make levels``, which read both levels' final databases.
 - ``make -k signoff`` in one piece.

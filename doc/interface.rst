@@ -276,7 +276,8 @@ an uncorrectable read by inverting check bits 15 and 14.
      - dropped, whatever its valid and epoch lanes show, counted in ``DROPPED`` and raises
        ``IRQ_STATUS.DROP[N]``. Its slot ends by the timeout.
    * - uncorrectable in code B only
-     - written, and the slot lands poisoned (``POISONED``).
+     - written. When the tile's four beats are in, its slot lands poisoned if its request is
+       still outstanding, and the tile counts in ``POISONED`` either way.
    * - valid = 0 or an old epoch
      - ignored.
 
@@ -382,9 +383,10 @@ it is in reset. The partition's own outputs go idle at the first ``core_clk`` ed
        The return path ignores beats, the link's epoch changes, every slot whose request was sent
        and has not landed lands poisoned, and queued fetches wait. The event is counted in
        ``LINK_RESETS`` and raises ``IRQ_STATUS.LINK_RESET[N]``. Held-out slots are released.
-     - a beat with the new epoch is taken from the first rising edge after release. Beats with
-       the old epoch are ignored. Queued requests leave with the new epoch once the core side has
-       seen the release.
+     - the return path takes beats again from the one launched on the fifth rising edge of
+       ``chN_rx_clk`` after the release, and then only those with the new epoch. Beats launched
+       on the first four edges are ignored whatever their valid, epoch and check bits, and count
+       nowhere. Queued requests leave with the new epoch once the core side has seen the release.
    * - ``apb_rst_n``
      - the registers return to their reset values and ``apb_pready`` stays low. Because
        ``CTRL.ENABLE`` reads 0 again, the core stops taking new records, and blocks in flight
@@ -392,15 +394,33 @@ it is in reset. The partition's own outputs go idle at the first ``core_clk`` ed
      - a transfer can start in the first cycle. It completes after the wait states given under
        Registers.
 
+After a link reset the return path opens again through a handshake with the core side. Its reset
+synchronizer takes the release at the first two rising edges of ``chN_rx_clk``. The core side's
+hold of its end of the completion FIFO, which is in place after a reset of at least four
+``core_clk`` cycles, then crosses a two-flop synchronizer at the third and fourth edges and is
+registered once more at the fifth, so that the new epoch, which changes with the hold, has crossed
+as well. The path opens at the sixth edge, the same edge at which the beat launched at the fifth
+edge, captured on the falling edge between them, enters the decode stage. A release close to an
+edge can be taken one edge later, and every later step then moves with it. After a shorter reset
+the core side may not yet hold its end at the release, and the first beat taken can then come up to
+two edges later.
+
 Registers
 ---------
 
 The registers sit on ``apb_clk``. Every register transfer completes without wait states, except a
-counter read, which waits while the value is fetched from the core clock domain (about six APB
-cycles), and a transfer that starts as ``apb_rst_n`` is released. Counted from the first rising
+counter read and a transfer that starts as ``apb_rst_n`` is released. Counted from the first rising
 edge of ``apb_clk`` that samples ``apb_rst_n`` high, a transfer whose setup phase ends at that
 edge waits two cycles, and one whose setup phase ends at the next edge waits one. Addresses are
 byte offsets of 32-bit words.
+
+A counter read has three wait states, so with its setup phase it takes five ``apb_clk`` cycles. Its
+request crosses to ``core_clk``, the core side takes a snapshot of the counter and raises an
+acknowledge within six ``core_clk`` cycles of the request (5.6 ns), and the acknowledge crosses
+back through a two-flop synchronizer before the response is registered. At the rated clocks the
+core side's part ends before the first wait state, whatever the phase of the two clocks, so the
+count does not vary. A counter read whose setup phase follows directly on the end of another
+counter read waits one cycle more, because the previous acknowledge has to fall first.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +528,9 @@ data 0. Interrupt events that come close together on one bit are merged.
      - beats corrected
    * - 14 + 8 N
      - ``POISONED[N]``
-     - tiles landed poisoned from code B
+     - tiles whose four taken beats include one uncorrectable in code B, one count a tile. A
+       tile counts also when its slot is no longer outstanding and does not land, as when the
+       late beats of a timed-out slot complete it.
    * - 15 + 8 N
      - ``OVERRUNS[N]``
      - tile uses whose header overran, one for each block that reads the tile, poisoned tiles

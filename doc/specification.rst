@@ -69,35 +69,35 @@ Units
 
    * - unit
      - module
-     - level and place
+     - level
      - job
    * - record intake
      - ``pfc_record_intake``
-     - top, north centre
+     - top
      - skid buffer on the ``cu_`` port
    * - mapper
      - ``pfc_mapper``
-     - top, north centre
+     - top
      - record to blocks, block to tile rows, 256-block stall
    * - lane slice (x4)
      - ``pfc_lane_slice``
-     - top, above its partition
+     - top
      - recent-list bank, slot allocator and counts, descriptors, emit issue
    * - merge
      - ``pfc_merge``
-     - top, north centre
+     - top
      - output FIFOs, head tracker, ``mc_`` port stage
    * - registers
      - ``pfc_registers``
-     - top, west end
+     - top
      - APB slave, picture table, counters, interrupt
    * - request path
      - ``pfc_request_path``
-     - partition, south-east
+     - partition
      - request queue, coalescing, pacing, launch flops
    * - return link
      - ``pfc_return_link``
-     - partition, south-west, ``rx_clk``
+     - partition, ``rx_clk`` up to the completion FIFO
      - capture, SEC-DED, slot write, beat masks, completion FIFO, link reset control
    * - slot manager
      - ``pfc_slot_manager``
@@ -109,8 +109,11 @@ Units
      - emits in order, slot reads, read notices, markers
    * - decompressor
      - ``pfc_decompressor``
-     - partition, north
+     - partition
      - one group a cycle
+
+The units are standard-cell logic and are placed by the placer. The section Floorplan gives what
+the scripts fix: the partitions, the macros, the pins and the cells of the link ports.
 
 Recent list and slots
 ---------------------
@@ -175,7 +178,9 @@ visible, lands the slot and compares it with the emit queue's head in the same c
 
 A slot is in one of three states in the core domain: idle (landed or never used), queued (its
 fetch is in the request queue) or sent. Only a sent slot can land. A completion for a slot that
-is not sent is dropped, which happens only for a late beat of a timed-out slot.
+is not sent lands nothing, which happens only when the late beats of a timed-out slot complete
+its tile. ``POISONED`` is counted from every completion that leaves the FIFO with the poisoned
+flag, so such a tile still counts there when one of its beats was uncorrectable in code B.
 
 Link reset
 ----------
@@ -188,9 +193,9 @@ wire can still arrive. We handle it in this order:
 2. When the core side sees the return path out of service, it toggles the link's epoch, holds
    its end of the completion FIFO, stops sending requests, lands every sent slot as poisoned
    (with a poison notice each) and tells the top, which releases the lane's withheld slots.
-3. The return path clears its FIFO pointers and beat masks only after it has seen the core's
-   hold for two cycles, so the new epoch has crossed too. Only then does it take beats again,
-   and only beats with the new epoch.
+3. The rx reset clears the beat masks. The return path clears its FIFO write pointer and its
+   error count crossings only after it has seen the core's hold for two cycles, so the new epoch
+   has crossed too. Only then does it take beats again, and only beats with the new epoch.
 4. The core side releases its end of the FIFO and resumes the queued requests, with the new
    epoch, once it sees the return path back in service.
 
@@ -340,10 +345,13 @@ depth of 32, gave 3,651 um2 of standard cells (26,978 cells). With 1.3 times tha
 four 281 um2 macros, 53% utilization needs 11,077 um2, which at 3:1 is a core of 183.168 x
 60.48 um. With 1.08 um around it for the pins the partition is 185.328 x 62.64 um.
 
-Inside a partition, the capture block and the return path lie along the south-west, below the
-rx pins, and the request queue and launch flops along the south-east, below the tx pins. The four
-slot macros stand in a row across the middle with their pins facing the read and write logic,
-and the decompressor lies between them and the north edge, where the group stream leaves.
+Inside a partition, the return link's pins take the west half of the south edge and the request
+link's pins the east half. The capture flops stand in four rows behind the rx pins, in pin order,
+each beside its delay buffer. The request lanes' reset gates stand at their pins, their inverters
+in the row above and the launch flops in the seven rows above those. The four slot macros stand
+evenly spaced in a row across the middle, with their pin edges facing the centre of the partition.
+The rest of the partition's logic, the return path after the capture flops, the request queue and
+the decompressor included, is placed by the placer with no region of its own.
 
 Below the partitions run four rows for the link ports' buffers, each under its own pin, and the
 partitions' 2 um row halo above them, 3.24 um in all. The strip is 52.11 um high, which holds the

@@ -11,7 +11,6 @@ include flow/flow.mk
 include flow/pfc_channel/eco_second.mk
 include flow/pfc_channel/eco_third.mk
 include flow/giglio_pfc/eco_second.mk
-include flow/giglio_pfc/eco_third.mk
 include flow/giglio_pfc/eco_fourth.mk
 include flow/giglio_pfc/eco_fifth.mk
 -include model/Makefile.model

@@ -1,3 +1,4 @@
+# Kept outside the build since the ninth pass; it ran at commit ab8985f (seventh pass).
 # Third ECO round on the routed top
 # The round first times both levels flat on the second round's layout (make flat-timing into
 # the round's own folder), whose boundary files give the hold that the partitions' edges need.

@@ -220,8 +220,75 @@ partition's ``eco3``. They fail, as the earlier passes' base layouts did before 
 - scan shift: SCAN PASS, 35,165 flops on 40 chains, 609 to 1,957 long, every chain shifted end
   to end on the base netlist.
 
-The first ECO round was started and stopped in its shift session, since the round takes longer
-than was left of the session; it starts again from the routed database.
+Top: first ECO round
+--------------------
+
+``make -o giglio_pfc-final giglio_pfc-eco FLOW_CORES=12 PARTITION_VIEWS=<copy of the partition's
+eco3 results>`` at commit 974bd47, on the base layout above:
+
+- shift session: the APB tree reached the scan clock 502.6 ps before the core tree, and six
+  HB4xp67 on the APB clock mux's scan input bring it to 20.9 ps after; 173 shift hold endpoints
+  in the plan;
+- function session: 47 of 107 clock leaves sized up, 238 cells to LVT, 3 buffers sized up, two
+  second drivers for data slew, hold cells in rounds of 3,290, 1,499, 440, 59 and 13, and 86 for
+  shift hold. The session's worst core_clk hold after the rounds is +5.0 ps;
+- 5,472 new, resized or moved cells; every signal net routed again (72,973 nets), 2,315 clock
+  nets kept;
+- detailed route 1 h 57 min on 12 threads, peak 31.3 GB; violations 28,708 → 4,829 → 3,900 →
+  103 → 9 → 3 → ... → 1 → 0;
+- finish report: -141.52 ps WNS, -5,526.75 ps TNS (base -152.6 ps and -13,188.7 ps).
+
+``make -j2 -k flat-timing`` on the first round's database (own build folder) fails, as expected
+before the second round balances the partitions' scan clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS
+     - hold WNS
+   * - func SS
+     - -134.9 ps
+     - +1.3 ps (base -132.1 ps)
+   * - func FF
+     - -25.5 ps
+     - -10.3 ps (base -106.2 ps)
+   * - shift SS
+     - met
+     - -510.7 ps (base -505.4 ps)
+   * - shift FF
+     - met
+     - -321.4 ps (base -319.1 ps)
+
+Bad inputs of the checks across the levels
+------------------------------------------
+
+``make levels-bad-inputs LEVELS_TOP=<the top's base results>`` with the partition's ``eco3``
+ran every case, the ones that read both levels' finished databases included. Every case failed
+with its own line except ``bench_throughput``, which found no bench report in the work area
+(``FAIL can't read ...report.json``), so the script reported it as failed without its pattern.
+After ``make function-giglio_pfc`` had written the report, the case alone (``LEVELS_BAD_CASES=
+bench_throughput``) failed with ``FAIL bench_return_gbytes_per_s 68.23 GB/s is not at least
+70.0``. Lines seen, one per case:
+
+- ``missing_spef``: ``FAIL missing input .../none/6_final.spef``
+- ``dropped_nets``: ``FAIL 2439 loaded nets have no parasitics, the limit is 0``
+- ``tight_setup``: ``FAIL setup WNS -334.6 ps in func at slow, the limit is 0 ps``
+- ``rx_window_shifted``: ``FAIL ch0_rx_clk at ... is 358.5 ps, outside 410 to 490 ps``
+- ``clock_stopped``: ``FAIL CLOCK LEVELS: the session failed or stopped without a FAIL line``
+- ``keepout_wire`` and ``keepout_cell``: ``FAIL wire of keepout_stray_wire lies in the
+  keep-out``, ``FAIL _47256_ lies in the keep-out``
+- ``slvt_limit``: ``FAIL SLVT share 0.45% is over 0.1%``
+- ``layout_missing``: ``FAIL no copy of pfc_channel without fill, so the floorplan check did not
+  run``
+- ``scan_enable_switch`` and ``limit_word``: ``FAIL LEVELS_SHIFT_SCAN_ENABLE is held, not free
+  or case``, ``FAIL LEVELS_PORT_WINDOW is 'wide', not a number``
+- ``bench_no_latency``, ``bench_text_figure`` and ``bench_missing_report``: ``FAIL
+  bench_latency_cycles is missing``, ``... is '14.4', not a number ...``, ``FAIL can't read ...``
+- the five views comparison cases: no end line, no timed path to ``tx_lane[3]``, no lane figures,
+  ``nan`` as the tolerance, and a difference of 1.00 ps against 0.5 ps.
+
+``make bench-figures`` on the same report: BENCH FIGURES PASS (68.23 GB/s, 14.4 cycles).
 
 Not run in this pass so far
 ---------------------------

@@ -451,6 +451,26 @@ the stage did not produce that figure.
      - 0 router violations
      - \-
      - ``ninth_pass.rst``
+   * - ``giglio_pfc``
+     - ninth pass, first ECO round (``eco``), 974bd47
+     - ECO route (0 violations), finish, flat timing
+     - -141.5 finish; -134.9 flat
+     - -5,526.8
+     - flat +1.3 SS, -10.3 FF in func; -510.7 SS in shift
+     - 0
+     - 0 router violations
+     - \-
+     - ``ninth_pass.rst``
+   * - ``giglio_pfc``
+     - ninth pass, second ECO round (``eco2``), 51e9202
+     - ECO route (0 violations), finish, flat timing
+     - -149.6 finish; -140.9 flat
+     - -10,122.1
+     - flat -28.6 SS, -32.3 FF in func; -218.2 SS, -115.9 FF in shift
+     - 0
+     - 0 router violations
+     - \-
+     - ``ninth_pass.rst``
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each level, written by
 ``signoff run --record``, which the ``record`` check compares later runs with.

@@ -260,6 +260,69 @@ before the second round balances the partitions' scan clocks:
      - met
      - -321.4 ps (base -319.1 ps)
 
+Top: second ECO round
+---------------------
+
+``make -o giglio_pfc-final -o giglio_pfc-eco giglio_pfc-eco4 FLOW_CORES=12 PARTITION_VIEWS=<copy
+of the partition's eco3 results>`` at commit 51e9202, which runs the second round and then the
+fourth on the second's layout:
+
+- shift session: the core tree's mean at SS is 1,086.7 ps and each partition's ``scan_clk`` pin
+  is brought to within half a cell of 757.7 ps (1,086.7 less the partition's own 329 ps) by 8, 5,
+  2 and 2 HB4xp67 at partitions 0 to 3 (765.9, 779.5, 775.8 and 772.6 ps);
+- function session: a second buffer behind 3 delay cells and 59 leaves (73 drivers with clock
+  pins over 60 ps at SS), the forwarded clocks' delay cells in front of the 4 ``txc`` port
+  buffers, hold cells in rounds of 525, 194 and 3, and 6 for shift hold;
+- 815 new, resized or moved cells; every signal net routed again (73,747 nets), 2,356 clock nets
+  kept;
+- detailed route 2 h 04 min on 12 threads, peak 32.5 GB; violations 29,395 → 4,608 → 3,775 →
+  100 → 25 → 24 → 24 → 3 → 0;
+- finish report: -149.58 ps WNS, -10,122.11 ps TNS (first round -141.52 ps and -5,526.75 ps).
+
+Flat timing of both levels on the second round's database, written by the fourth round's recipe
+into its own folder (``LEVELS_SHIFT_SCAN_ENABLE=free``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS
+     - hold WNS
+   * - func SS
+     - -140.9 ps
+     - -28.6 ps; the request lanes at the top's pins -6.3 ps and -14.3 ps
+   * - func FF
+     - -3.8 ps (the request lanes)
+     - -32.3 ps
+   * - shift SS
+     - met
+     - -218.2 ps (first round -510.7 ps), worst into partition 3's ``u_emit_queue.arrival``
+       from ``u_lane3.emit_slot_inverted``; partitions 0 to 2's edges -127.6, -67.4 and
+       -130.4 ps, at the slot managers' ``timeout_limit`` from the lanes' timeout copies
+   * - shift FF
+     - met
+     - -115.9 ps
+
+These are the misses that the fourth round's plan takes in: its shift session sizes drivers of
+pins over the slew limit, keeps the partitions' scan clocks in place (one HB4xp67 more at
+partitions 2 and 3, which the sizing had made 67.5 and 63.1 ps earlier) and writes the shift
+hold plan.
+
+The fourth round's sessions then ran on the second round's layout, in the same make call:
+
+- shift session (``scan_en`` free, 5 ps, 12 ps from input ports): 979 shift hold endpoints;
+  drivers of nine data nets and ports over 315 ps sized up, one BUFx12f repeater on the net
+  ``u_apb_clock_mux/_0_`` behind an INVx1 (401.2 ps); the partitions' input pins (``scan_in`` up to 1,071.9 ps, ``test_mode``
+  406.3 ps at partition 3) listed and left, as before;
+- function session: 417 pins at the partitions' edges from the flat timing above, hold cells in
+  rounds of 586, 232, 10, 4 and 1, and 1,398 for shift and the edges; 2,250 new, resized or moved
+  cells, 75,879 nets to route again.
+
+The round was stopped in its detailed route: the route and the top's sign-off after it take
+about three and a half hours, more than was left of the working session. It runs again from the
+second round's database with ``make -o giglio_pfc-final -o giglio_pfc-eco -o giglio_pfc-eco2
+giglio_pfc-eco4``.
+
 Bad inputs of the checks across the levels
 ------------------------------------------
 
@@ -293,8 +356,8 @@ bench_throughput``) failed with ``FAIL bench_return_gbytes_per_s 68.23 GB/s is n
 Not run in this pass so far
 ---------------------------
 
-- The top's ECO rounds, its views and its sign-off. The top's figures in the README
-  stay those of the eighth pass.
+- The top's last ECO round (``giglio_pfc-eco4`` on the second round's layout), its views and
+  its sign-off. The top's figures in the README stay those of the eighth pass.
 - ``make handoff`` and ``make levels``, which read both levels' final databases.
 - ``make -k signoff`` in one piece.
 

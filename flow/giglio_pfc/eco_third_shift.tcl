@@ -57,12 +57,14 @@ set extracted_before [scan_arrivals $partitions]
 # session cannot time the scan data that reaches them (the arrival there reads -INF), and flat
 # timing gives these paths only about 336 ps of hold slack, most of it in the slow wire that a
 # repeater would take out.
+# A driver's own output pin counts too: on the second round of the ninth pass, scan_out[11]'s
+# BUFx2 gave 343.8 ps at its output and 305.7 ps at the port, and sign-off limits the former.
 set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
 set slew_limit 315.0
 proc net_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
+    if {[$iterm getIoType] ni {INPUT OUTPUT}} continue
     set slew [get_property [sta_pin $iterm] slew_max]
     if {$slew > $worst} { set worst $slew }
   }
@@ -75,7 +77,7 @@ proc net_slew {net} {
 set slow_nets {}
 set block_pins {}
 foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin direction] ne "input"} continue
+  if {[get_property $pin direction] ni {input output}} continue
   set slew [get_property $pin slew_max]
   if {![string is double -strict $slew] || $slew <= $slew_limit} continue
   set iterm [sta::sta_to_db_pin $pin]
@@ -92,7 +94,7 @@ foreach port [get_ports -filter "direction == output"] {
   dict set slow_nets [[$block findBTerm [get_full_name $port]] getNet] 1
 }
 dict for {name slew} $block_pins {
-  puts [format "Slew: %s %.1f ps, a partition's input pin, left as it is" $name $slew]
+  puts [format "Slew: %s %.1f ps, a partition's pin, left as it is" $name $slew]
 }
 set long_nets {}
 dict for {net unused} $slow_nets {

@@ -323,6 +323,42 @@ about three and a half hours, more than was left of the working session. It runs
 second round's database with ``make -o giglio_pfc-final -o giglio_pfc-eco -o giglio_pfc-eco2
 giglio_pfc-eco4``.
 
+Sign-off's timing checks on the second round
+--------------------------------------------
+
+``signoff run signoff/giglio_pfc.toml --only slack,clocks,electrical -D variant=eco2 -j 6`` (own
+``--out``), through the partition's ``eco3`` views, to see what the last round must take in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - second round
+   * - setup, func SS / TT
+     - -137.1 ps (``mc_ready`` into merge head 3, 245 endpoints) / -18.9 ps (4)
+   * - hold, func SS / TT / FF
+     - -28.6 ps (9 endpoints, counter carry scan inputs) / -21.2 ps (66) / -32.3 ps (312, worst
+       ``u_irq_acknowledge_sync``)
+   * - hold, shift SS
+     - -172.0 ps (269 endpoints, worst ``scan_in[1]`` into a merge sample register)
+   * - request lane outputs (tool rows)
+     - setup -46.2 ps and hold -54.6 ps at SS
+   * - clock slew at TT
+     - passes
+   * - port skew, ``core_clk``
+     - 65 of 956 port registers over 46.9 ps at SS, worst 101.1 ps late at the ``mc_samples``
+       registers behind sample gate 6 (eighth pass: 102, worst 65.6 ps early)
+   * - slew at SS
+     - 4 library pins over 320 ps: ``eco_slew_7/A`` 401.2 ps and its driver
+       ``u_apb_clock_mux/_2_/Y`` 394.8 ps, ``output1882/Y`` (``scan_out[11]``) 343.8 ps,
+       ``eco_partition_scan_clock_17/A`` 339.7 ps
+
+The fourth round's plan above mends the first, second and fourth slew pins, but its shift session
+looked at input pins and output ports only, and ``scan_out[11]``'s port read 305.7 ps while its
+BUFx2's output gave 343.8 ps. The session now counts a driver's output pin too (commit f18ec61),
+and on the second round's database writes the same plan plus one line, ``size output1882
+BUFx3_ASAP7_75t_R`` (243.1 ps).
+
 Bad inputs of the checks across the levels
 ------------------------------------------
 

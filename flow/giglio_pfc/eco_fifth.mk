@@ -1,10 +1,11 @@
 # Fifth ECO round on the routed top
 # The third round's scripts once more, on the fourth round's final database, into the flow
-# variant eco5. The fourth round's sign-off left hold misses of 0.9 to 1.7 ps on two endpoints a
-# mode and corner, where its route moved paths that its sessions had left with 5 ps. This round
-# gives 4 ps where the fourth gave 5 (12 ps still on paths from the top's input ports), so that it
-# touches only the endpoints nearest their limit, and routes only the nets of the cells it adds
-# or changes, as the partition's rounds do.
+# variant eco5. The fourth round's route moves paths that its sessions left with 5 ps, and its
+# new wires can bring a pin over the slew limit. This round gives 4 ps where the fourth gave 5
+# (12 ps still on paths from the top's input ports), so that it touches only the endpoints
+# nearest their limit. It routes every signal net again, as the other top rounds do: a route of
+# the changed nets alone stopped on DRT-1231 at scan enable pins that no edit touched, in each
+# session of this round on the ninth pass's fourth round.
 .PHONY: giglio_pfc-eco5
 top_eco5_results = $(FLOW_WORK)/results/asap7/giglio_pfc/eco5
 top_eco5_flat = $(FLOW_WORK)/objects/asap7/giglio_pfc/eco5/flat
@@ -14,7 +15,7 @@ top_eco5 = cd $(FLOW_HOME) && FLOW_VARS=$(call flow_vars,giglio_pfc) ECO_SCRIPTS
 	ECO_FUNC_SDC=$(abspath $(FLOW_DIR)/../constraints/giglio_pfc.func.sdc) \
 	ECO_SHIFT_SDC=$(abspath $(FLOW_DIR)/../constraints/giglio_pfc.shift.sdc) \
 	ECO_SHIFT_SCAN_ENABLE=free ECO_SHIFT_MARGIN=4.0 ECO_SHIFT_PORT_MARGIN=12.0 ECO_BOUNDARY_MARGIN=4.0 \
-	ECO_HOLD_MARGIN=4.0 ECO_ROUTE_SCOPE=changed \
+	ECO_HOLD_MARGIN=4.0 ECO_ROUTE_SCOPE=signal \
 	openroad -no_init -exit -threads $(FLOW_CORES)
 
 # Flat timing of the fourth round misses, so its exit status is not read here; eco_third.tcl

@@ -471,6 +471,27 @@ the stage did not produce that figure.
      - 0 router violations
      - \-
      - ``ninth_pass.rst``
+   * - ``giglio_pfc``
+     - ninth pass, fourth ECO round (``eco4``) on the second, ba46270
+     - ECO route (0 violations), finish, flat timing, sign-off (FAIL: size, electrical)
+     - -139.5 finish; -130.9 flat; -128.7 sign-off
+     - -9,685.7
+     - sign-off -1.3 FF in both modes; flat -14.3 SS (lanes), -1.3 FF in func; -29.6 SS, -46.8
+       FF in shift
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 68.6%
+     - ``ninth_pass.rst``
+   * - ``giglio_pfc``
+     - ninth pass, fifth ECO round (``eco5``), first attempt, changed nets only
+     - stopped on DRT-1231 in two route sessions, the third stopped by hand
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``ninth_pass.rst``
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each level, written by
 ``signoff run --record``, which the ``record`` check compares later runs with.

@@ -359,6 +359,128 @@ BUFx2's output gave 343.8 ps. The session now counts a driver's output pin too (
 and on the second round's database writes the same plan plus one line, ``size output1882
 BUFx3_ASAP7_75t_R`` (243.1 ps).
 
+Top: fourth ECO round
+---------------------
+
+``make -o giglio_pfc-final -o giglio_pfc-eco -o giglio_pfc-eco2 giglio_pfc-eco4 FLOW_CORES=12
+PARTITION_VIEWS=<copy of the partition's eco3 results>`` at commit ba46270, from the second
+round's database:
+
+- flat timing of both levels on the second round, as in the section above;
+- shift session (``scan_en`` free, 5 ps, 12 ps from input ports): 979 shift hold endpoints, the
+  same plan as in the stopped run, with ``output1882`` sized to BUFx3;
+- function session: one HB4xp67 more at the scan clock pins of partitions 2 and 3, 417 pins at
+  the partitions' edges, hold cells in rounds of 586, 232, 10, 4 and 1, and 1,398 for shift and
+  the edges; ``u_merge.mc_error[1]`` left in shift, where its setup has no room;
+- 2,251 new, resized or moved cells; every signal net routed again (75,879 nets), 2,458 clock
+  nets kept;
+- detailed route 1 h 57 min on 12 threads, peak 31.4 GB, 0 violations;
+- finish report: -139.49 ps WNS, -9,685.74 ps TNS (second round -149.58 ps and -10,122.11 ps).
+
+``make -j4 -k flat-timing clock-levels`` on the fourth round's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS
+     - hold WNS
+   * - func SS
+     - -130.9 ps
+     - -14.3 ps, the request lanes at the top's pins (``ch0_tx_lane[35]``); elsewhere met
+   * - func FF
+     - -4.0 ps (the request lanes)
+     - -1.3 ps
+   * - shift SS
+     - met
+     - -29.6 ps (second round -218.2 ps), partition 3's ``port_address`` from
+       ``u_lane3.fetch_address_inverted``, and -20.6 ps at ``mc_samples`` ports
+   * - shift FF
+     - met
+     - -46.8 ps, the same partition 3 pins
+
+The partition 3 misses come from the round itself: the HB4xp67 that keeps partition 3's scan
+clock in place after the sizing leaves it 17.6 ps later than in the second round, and the pins
+at its edge were given delay from the second round's flat timing. Clock levels: ``core_clk``
+over both levels 372.7 to 712.8 ps at SS, mean 574.8 ps (595 +-25 ps), 6,057 sinks outside 545
+to 645 ps; each partition's ``rx_clk`` 350.7 to 451.0 ps, 18 sinks a partition outside 310 to 390
+ps (the completion FIFO's read synchronizers); the top's ``core_clk`` port registers -41.0 to
++59.3 ps from the mean at FF.
+
+Sign-off on the fourth round
+----------------------------
+
+``signoff run signoff/giglio_pfc.toml -j 6 --record`` (variant ``eco4``), through the partition's
+``eco3`` views: SIGNOFF FAIL, 24 passed; failed: size and electrical; open: slack, clocks and
+levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fourth round
+   * - size
+     - 48,057 synthesized cells, buffers and ties aside, against 48,000 (1.5 times the locked
+       32,000). The count is of the top's synthesis from the RTL of fec7e8c; the RTL before it
+       gave 47,595. Now a pending row
+   * - electrical
+     - 3 library pins over 320 ps at SS, on one net behind a BUFx16f: ``_47534_/A`` 321.3 ps,
+       ``_73004_/A`` 321.2 ps, ``_78673_/A1`` 320.9 ps
+   * - setup, func SS / TT / FF
+     - -128.7 ps (``mc_ready`` into merge head 3, 249 endpoints) / -10.6 ps (4) / met; the
+       request lanes' output setup -46.3, -32.4 and -26.3 ps (tool rows)
+   * - hold, func SS / TT / FF
+     - met / met / -1.3 ps (4 endpoints, ``u_lane1.u_timeout_copy/value[8]``'s scan input); the
+       request lanes' output hold -54.6, -28.3 and -13.7 ps (tool rows)
+   * - hold, shift SS / TT / FF
+     - +2.2 ps / +5.4 ps / -1.3 ps (6 endpoints, the same scan input)
+   * - clocks
+     - clock slew passes; port skew 65 of 956 ``core_clk`` port registers over 46.9 ps at SS,
+       worst 100.8 ps late at the ``mc_samples`` registers behind sample gate 6 (45 at TT, 30
+       at FF)
+   * - passed
+     - drc (198 of 988 windows), lvs, routing, placement, IR drop (0.64% on VDD, 0.85% on
+       VSS), power (211.37 mW), bench, coverage, mutants, equivalence, gate simulation,
+       crossings and the rest
+
+Own checks on the fourth round:
+
+- ``make final-layout-giglio_pfc``: FINAL LAYOUT giglio_pfc PASS (SLVT 0 of 77,197 cells,
+  utilization 68.6% without fill, channels 5.04 um, 0 of 1,373,420 routed shapes in the
+  keep-out) and FLOORPLAN CHECK PASS;
+- ``make scan-shift-giglio_pfc``: CHAINS PASS, 35,165 flops on the 40 chains, 609 to 1,957 long;
+- ``make pictures``: ``runs/giglio_pfc_routed.png`` from the fourth round's GDS.
+
+Top: fifth ECO round, first attempt
+-----------------------------------
+
+``make -o giglio_pfc-final -o giglio_pfc-eco -o giglio_pfc-eco2 -o giglio_pfc-eco4
+giglio_pfc-eco5 FLOW_CORES=8 PARTITION_VIEWS=<copy of the partition's eco3 results>``, with the
+rule's route of the changed nets only, on the fourth round's database:
+
+- flat timing of the fourth round, as above;
+- shift session (``scan_en`` free, 4 ps, 12 ps from input ports): 95 shift hold endpoints;
+  ``output1298`` (``mc_samples[156]``, 339.7 ps) sized to BUFx12f; a BUFx12f repeater on
+  ``net9589`` takes the four pins behind its BUFx16f, among them the three that sign-off found
+  over 320 ps (321.3 ps in this session); the ports ``apb_prdata[25]``, ``mc_samples[559]`` and
+  ``mc_samples[540]`` read 341.7 to 345.6 ps behind BUFx16f drivers with no cell pin to move, and
+  are left; the partitions' input pins listed and left (``scan_in`` 354.8 to 1,059.8 ps,
+  ``u_channel3/test_mode`` 434.2 ps, ``u_channel0/core_rst_n`` 368.4 ps); no partition scan
+  clock moved;
+- function session: 67 pins at the partitions' edges, hold cells in rounds of 38 and 1, 132 for
+  shift and the edges; ``u_merge.mc_error[1]`` again left in shift; 173 new, resized or moved
+  cells, 325 nets to route;
+- session 1's detailed route stopped on DRT-1231 at ``u_merge.g_lane[0].u_fifo.g_entry[3]
+  .data[19]``'s scan enable pin (``net9732``); session 2 routed 326 nets, violations 2,102 →
+  1,939, and stopped in its second optimization iteration on DRT-1231 at
+  ``u_mapper.span_lanes[1]``'s scan enable pin (``net10196``). Neither register was touched by
+  an edit.
+  Session 3 was stopped by hand.
+
+The fifth round's rule now routes every signal net again, as the other top rounds do, and the
+round was started again with 12 threads. Its route had not finished when these records were
+written.
+
 Bad inputs of the checks across the levels
 ------------------------------------------
 
@@ -392,9 +514,9 @@ bench_throughput``) failed with ``FAIL bench_return_gbytes_per_s 68.23 GB/s is n
 Not run in this pass so far
 ---------------------------
 
-- The top's last ECO round (``giglio_pfc-eco4`` on the second round's layout), its views and
-  its sign-off. The top's figures in the README stay those of the eighth pass.
-- ``make handoff`` and ``make levels``, which read both levels' final databases.
+- The top's fifth ECO round to its end, its own checks and its sign-off.
+- ``make levels`` and ``make handoff`` in one piece on the fourth round: flat timing, clock levels,
+  final layout, scan shift, views and the picture ran one by one, as recorded above.
 - ``make -k signoff`` in one piece.
 
 CI

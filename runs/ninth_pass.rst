@@ -449,6 +449,11 @@ Own checks on the fourth round:
   utilization 68.6% without fill, channels 5.04 um, 0 of 1,373,420 routed shapes in the
   keep-out) and FLOORPLAN CHECK PASS;
 - ``make scan-shift-giglio_pfc``: CHAINS PASS, 35,165 flops on the 40 chains, 609 to 1,957 long;
+- ``make giglio_pfc-views PARTITION_VIEWS=<copy of the partition's eco3 results>``: the top's
+  three timing views, one corner a session, and its abstract; each view with 929 min arcs, 8
+  dropped tables, 1,850 wire corrections and 1,604 checks from ``view_arcs.py``. The copy's
+  Liberty views, LEF and GDS have the same md5 sums as the partition's ``eco3`` results;
+- ``make handoff`` at commit 6c7eafd: both levels' hand-off folders, the top's from ``eco4``;
 - ``make pictures``: ``runs/giglio_pfc_routed.png`` from the fourth round's GDS.
 
 Top: fifth ECO round, first attempt
@@ -515,8 +520,9 @@ Not run in this pass so far
 ---------------------------
 
 - The top's fifth ECO round to its end, its own checks and its sign-off.
-- ``make levels`` and ``make handoff`` in one piece on the fourth round: flat timing, clock levels,
-  final layout, scan shift, views and the picture ran one by one, as recorded above.
+- ``make levels`` in one piece on the fourth round: flat timing, clock levels and the final
+  layout ran one by one, as recorded above, and ``make bench-figures`` on this pass's bench
+  report ran earlier in the pass.
 - ``make -k signoff`` in one piece.
 
 CI

@@ -492,6 +492,16 @@ the stage did not produce that figure.
      - \-
      - \-
      - ``ninth_pass.rst``
+   * - ``giglio_pfc``
+     - ninth pass, fifth ECO round (``eco5``) on the fourth, every signal net, 0f7d808
+     - ECO route (0 violations), finish, flat timing, sign-off's slack and electrical only
+     - -139.0 finish; -130.7 flat; -128.3 sign-off
+     - -9,906.2
+     - sign-off -0.4 FF in both modes, -6.1 SS in shift; flat -21.7 SS, -0.4 FF in shift
+     - 0
+     - 0 router violations
+     - \-
+     - ``ninth_pass.rst``
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each level, written by
 ``signoff run --record``, which the ``record`` check compares later runs with.

@@ -482,9 +482,21 @@ rule's route of the changed nets only, on the fourth round's database:
   an edit.
   Session 3 was stopped by hand.
 
-The fifth round's rule now routes every signal net again, as the other top rounds do, and the
-round was started again with 12 threads. Its route had not finished when these records were
-written.
+The fifth round's rule now routes every signal net again, as the other top rounds do (commit
+0f7d808), and the round ran again with 12 threads: the same plan (95 shift endpoints, 67 edge
+pins, hold rounds of 38 and 1, 132 shift and edge cells, 173 changed cells), 76,051 nets routed
+again in 2 h 12 min, peak 31.5 GB, 0 violations; finish report -139.04 ps WNS, -9,906.15 ps TNS.
+
+``signoff run signoff/giglio_pfc.toml --only slack,electrical -D variant=eco5 -j 6`` (own
+``--out``): the slew pins pass, so nothing fails under the electrical pending row. Setup -128.3
+ps at SS (256 endpoints) and -9.0 ps at TT; hold -0.4 ps at FF in both modes on one endpoint,
+``u_merge.mc_error[1]``, which the round left since its setup has no room; shift hold at SS now
+misses by 6.1 ps on 20 endpoints from the APB inputs (``apb_pwdata[9]`` into
+``u_registers.u_picture_size.value[9]``), which passed on the fourth round. ``make -j4 -k
+flat-timing`` on the fifth round (own build folder): func SS -130.7 / -14.3 ps (the hold figure
+the request lanes'), FF -3.9 / -0.4 ps; shift hold -21.7 ps at SS and -0.4 ps at FF, so the
+partition 3 edge misses are mended. The round's full sign-off and its other own checks have not
+been run, so the fourth round stays the finished layout.
 
 Bad inputs of the checks across the levels
 ------------------------------------------
@@ -519,7 +531,7 @@ bench_throughput``) failed with ``FAIL bench_return_gbytes_per_s 68.23 GB/s is n
 Not run in this pass so far
 ---------------------------
 
-- The top's fifth ECO round to its end, its own checks and its sign-off.
+- The top's fifth ECO round's full sign-off and its own checks but flat timing.
 - ``make levels`` in one piece on the fourth round: flat timing, clock levels and the final
   layout ran one by one, as recorded above, and ``make bench-figures`` on this pass's bench
   report ran earlier in the pass.

@@ -10,7 +10,7 @@ GIGLIO_PFC_VARIANT ?= eco4
 include flow/flow.mk
 include flow/pfc_channel/eco_second.mk
 include flow/pfc_channel/eco_third.mk
-include flow/giglio_pfc/eco_second.mk
+include flow/giglio_pfc/eco_first.mk
 include flow/giglio_pfc/eco_fourth.mk
 include flow/giglio_pfc/eco_fifth.mk
 -include model/Makefile.model

@@ -1,4 +1,5 @@
-# giglio_pfc ECO, shift mode: what the scan clock needs, written as a plan for the ECO session
+# giglio_pfc ECO, shift mode: what the APB tree's and the partitions' scan clocks need, and
+# the shift hold that remains, written as a plan for the ECO session
 source $::env(FLOW_VARS)
 source $::env(ECO_SCRIPTS)/eco_edits.tcl
 load_routed $::env(ECO_BASE)/6_final.odb $::env(ECO_BASE)/6_final.spef $::env(ECO_SHIFT_SDC)
@@ -29,10 +30,31 @@ while {$gap > $step / 2.0 && $delay_cells < 16} {
   puts [format "Scan clock: %d delay cells, APB tree %.1f ps before the core tree" $delay_cells $gap]
 }
 report_worst_slack -min -digits 1
-
-# Shift hold plan
 set plan [open $::env(ECO_RESULTS)/eco_shift_plan.txt w]
 puts $plan "scan_clock_cells $delay_master $delay_cells"
+
+# Partitions' scan clock
+# Under scan_clk the top's registers take their clock through the core tree's delay line, about
+# 1,060 ps after the pin at SS, while each partition's scan_clk pin hangs on a buffer chain along
+# the strip at 170 to 650 ps, west to east, and the partition's own tree adds about 340 ps. On the
+# ninth pass, flat timing found hold misses of up to 402 ps across the edges of partitions 0 and
+# 1. The top's own timing reads the partitions' function-mode views, which carry no scan clock, so
+# it does not see these paths. Delay cells at each partition's scan_clk pin bring its arrival to
+# the top's core mean less the partition's own insertion (ECO_PARTITION_INSERTION, in ps at SS),
+# within half a cell. Function mode never uses these pins' clock.
+set insertion $::env(ECO_PARTITION_INSERTION)
+set core_mean [mean_arrival $core_sinks]
+set target [expr {$core_mean - $insertion}]
+puts [format "Partition scan clock: core tree mean %.1f ps at SS, pin target %.1f ps" $core_mean $target]
+foreach partition {u_channel0 u_channel1 u_channel2 u_channel3} {
+  set pin [[$block findInst $partition] findITerm scan_clk]
+  lassign [delay_to_target $pin $target $delay_master 12] cells start arrival
+  puts [format "Partition scan clock: %s %.1f ps, %d delay cells, %.1f ps" $partition $start $cells $arrival]
+  puts $plan "partition_scan_clock $partition $delay_master $cells"
+}
+report_worst_slack -min -digits 1
+
+# Shift hold plan, with the delay cells above in place
 set needs [write_shift_needs $plan]
 close $plan
 puts "Shift plan: $delay_cells scan clock cells, [dict size $needs] endpoints to delay"

@@ -1,3 +1,5 @@
+# Kept outside the build since the tenth pass, whose first round makes these edits too; it ran at
+# commit 710c048 (ninth pass), with that commit's first round, and its scripts are in this folder.
 # Second ECO round on the routed top
 # eco_second_shift.tcl reads the first round's final database in shift mode, gives each
 # partition's scan_clk pin its delay cells and writes them with the shift hold plan.
@@ -26,7 +28,7 @@ giglio_pfc-eco2: giglio_pfc-eco
 	MAKEFLAGS= $(top_orfs) vars
 	mkdir -p $(top_eco2_results)
 	rm -f $(top_eco2_results)/eco_blocked_nets.txt $(top_eco2_results)/eco_route_restart
-	$(top_eco2) $(FLOW_DIR)/giglio_pfc/eco_second_shift.tcl
-	$(call eco_attempts,$(top_eco2) $(FLOW_DIR)/giglio_pfc/eco_second.tcl,$(top_eco2_results))
+	$(top_eco2) $(FLOW_DIR)/giglio_pfc/earlier/eco_second_shift.tcl
+	$(call eco_attempts,$(top_eco2) $(FLOW_DIR)/giglio_pfc/earlier/eco_second.tcl,$(top_eco2_results))
 	cp $(top_eco_results)/6_1_fill.sdc $(top_eco2_results)/6_1_fill.sdc
 	$(top_orfs) FLOW_VARIANT=eco2 do-6_report do-gds

@@ -367,8 +367,10 @@ The descriptor macros stand in the strip just above their partitions. Those of l
 into the lane slice. Those of lanes 2 and 3 stand at the east ends in R0, with their pins facing
 west. This keeps the middle of the strip, from x = 208 to 550 um, free of macros, because a macro
 leaves only 10 um of the strip above it to M1 to M4 and the merge gathers all four lanes there.
-``core_clk`` enters within 1 um of the centre of the north edge, the record and sample ports
-within 160 um of it, and the APB and test ports on the west edge beside the strip. The strip's
+``core_clk`` enters within 1 um of the centre of the north edge and ``mc_ready`` 2 to 4 um east
+of it, because ``mc_ready`` reaches the heads and sample gates of all four lanes in one cycle.
+The other record and sample ports enter within 160 um of the centre, and the APB and test ports
+on the west edge beside the strip. The strip's
 logic has no placement regions of its own.
 
 The SoC's thermal monitor needs a 20 um square keep-out whose lower-left corner lies 70 um east

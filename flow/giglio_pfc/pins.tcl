@@ -14,7 +14,13 @@ set partitions [lmap cell [get_cells -filter "ref_name == pfc_channel" *] { $blo
 
 # North edge, centre
 set_io_pin_constraint -pin_names [pin_names core_clk] -region [span top [expr {$middle - 1}] [expr {$middle + 1}]]
-set_io_pin_constraint -pin_names [pin_names {core_rst_n cu_* mc_*}] -region [span top [expr {$middle - 160}] [expr {$middle + 160}]]
+
+# mc_ready reaches the heads and sample gates of all four lanes within one cycle, and it is the
+# top's worst setup input. Anywhere within 160 um its farthest lane could lie 360 um away (the
+# ninth pass put it at x = 521 um, with lane 0's gates at 150 to 170 um), so it enters beside
+# core_clk, where the farthest lane is about 290 um away.
+set_io_pin_constraint -pin_names [pin_names mc_ready] -region [span top [expr {$middle + 2}] [expr {$middle + 4}]]
+set_io_pin_constraint -pin_names [pin_names {core_rst_n cu_* mc_valid* mc_error* mc_samples* mc_end}] -region [span top [expr {$middle - 160}] [expr {$middle + 160}]]
 
 # West edge, beside the strip
 set strip_bottom [ord::dbu_to_microns [[[lindex $partitions 0] getBBox] yMax]]

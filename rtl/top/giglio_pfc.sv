@@ -107,14 +107,12 @@ module giglio_pfc (
   logic             record_accepted;
   logic             record_error;
   logic             row_valid;
-  logic [7:0]       row_block;
   logic             row_first;
   logic             row_last;
   logic [3:0]       row_tile_valid;
-  // Tile address bits 1:0 are the lane number, which each lane slice knows
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0][33:0] row_tile;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]      row_address;
+  logic [31:0]      row_next_address;
+  logic [3:0]       row_next_group;
   logic [3:0]       lane_ready;
   logic             block_retired;
 
@@ -182,27 +180,28 @@ module giglio_pfc (
   );
 
   pfc_mapper u_mapper (
-    .clk           (core_clock),
-    .rst_n         (core_reset_n),
-    .scan_en       (scan_en),
-    .record_valid  (record_valid),
-    .record_ready  (record_ready),
-    .record_data   (record_data),
-    .picture_width (picture_width),
-    .picture_height(picture_height),
-    .luma_base     (luma_base),
-    .chroma_base   (chroma_base),
-    .stride        (stride),
-    .row_valid     (row_valid),
-    .row_block     (row_block),
-    .row_first     (row_first),
-    .row_last      (row_last),
-    .row_tile_valid(row_tile_valid),
-    .row_tile      (row_tile),
-    .lane_ready    (lane_ready),
-    .block_retired (block_retired),
-    .record_error  (record_error),
-    .busy          (mapper_busy)
+    .clk             (core_clock),
+    .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
+    .record_valid    (record_valid),
+    .record_ready    (record_ready),
+    .record_data     (record_data),
+    .picture_width   (picture_width),
+    .picture_height  (picture_height),
+    .luma_base       (luma_base),
+    .chroma_base     (chroma_base),
+    .stride          (stride),
+    .row_valid       (row_valid),
+    .row_first       (row_first),
+    .row_last        (row_last),
+    .row_tile_valid  (row_tile_valid),
+    .row_address     (row_address),
+    .row_next_address(row_next_address),
+    .row_next_group  (row_next_group),
+    .lane_ready      (lane_ready),
+    .block_retired   (block_retired),
+    .record_error    (record_error),
+    .busy            (mapper_busy)
   );
 
   // Lane 0
@@ -213,11 +212,12 @@ module giglio_pfc (
     .rst_n                 (core_reset_n),
     .scan_en               (scan_en),
     .row_valid             (row_valid),
-    .row_block             (row_block),
     .row_first             (row_first),
     .row_last              (row_last),
     .row_tile_valid        (row_tile_valid[0]),
-    .row_address           (row_tile[0][33:2]),
+    .row_address           (row_address),
+    .row_next_address      (row_next_address),
+    .row_next_group        (row_next_group[0]),
     .lane_ready            (lane_ready[0]),
     .timeout_cycles        (timeout_cycles),
     .channel_timeout_cycles(channel_timeout_cycles[0]),
@@ -311,11 +311,12 @@ module giglio_pfc (
     .rst_n                 (core_reset_n),
     .scan_en               (scan_en),
     .row_valid             (row_valid),
-    .row_block             (row_block),
     .row_first             (row_first),
     .row_last              (row_last),
     .row_tile_valid        (row_tile_valid[1]),
-    .row_address           (row_tile[1][33:2]),
+    .row_address           (row_address),
+    .row_next_address      (row_next_address),
+    .row_next_group        (row_next_group[1]),
     .lane_ready            (lane_ready[1]),
     .timeout_cycles        (timeout_cycles),
     .channel_timeout_cycles(channel_timeout_cycles[1]),
@@ -409,11 +410,12 @@ module giglio_pfc (
     .rst_n                 (core_reset_n),
     .scan_en               (scan_en),
     .row_valid             (row_valid),
-    .row_block             (row_block),
     .row_first             (row_first),
     .row_last              (row_last),
     .row_tile_valid        (row_tile_valid[2]),
-    .row_address           (row_tile[2][33:2]),
+    .row_address           (row_address),
+    .row_next_address      (row_next_address),
+    .row_next_group        (row_next_group[2]),
     .lane_ready            (lane_ready[2]),
     .timeout_cycles        (timeout_cycles),
     .channel_timeout_cycles(channel_timeout_cycles[2]),
@@ -507,11 +509,12 @@ module giglio_pfc (
     .rst_n                 (core_reset_n),
     .scan_en               (scan_en),
     .row_valid             (row_valid),
-    .row_block             (row_block),
     .row_first             (row_first),
     .row_last              (row_last),
     .row_tile_valid        (row_tile_valid[3]),
-    .row_address           (row_tile[3][33:2]),
+    .row_address           (row_address),
+    .row_next_address      (row_next_address),
+    .row_next_group        (row_next_group[3]),
     .lane_ready            (lane_ready[3]),
     .timeout_cycles        (timeout_cycles),
     .channel_timeout_cycles(channel_timeout_cycles[3]),

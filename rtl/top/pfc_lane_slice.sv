@@ -12,11 +12,12 @@ module pfc_lane_slice #(
 
   // Mapper rows
   input  logic        row_valid,
-  input  logic [7:0]  row_block,
   input  logic        row_first,
   input  logic        row_last,
   input  logic        row_tile_valid,
   input  logic [31:0] row_address,
+  input  logic [31:0] row_next_address,
+  input  logic        row_next_group,
   output logic        lane_ready,
 
   // Partition, top to partition
@@ -139,7 +140,6 @@ module pfc_lane_slice #(
   // Pipeline registers, lookup stage
   logic        lookup_valid;
   logic        lookup_tile;
-  logic [7:0]  lookup_block;
   logic        lookup_first;
   logic        lookup_last;
   logic [31:0] lookup_address;
@@ -148,7 +148,6 @@ module pfc_lane_slice #(
   // Select stage
   logic               select_valid;
   logic               select_tile;
-  logic [7:0]         select_block;
   logic               select_first;
   logic               select_last;
   logic [31:0]        select_address;
@@ -184,10 +183,9 @@ module pfc_lane_slice #(
   end
 
   always_ff @(posedge clk) begin
-    lookup_block <= row_block;
     lookup_first <= row_first;
     lookup_last <= row_last;
-    lookup_address_inverted <= ~row_address;
+    lookup_address_inverted <= ~(row_next_group ? row_next_address : row_address);
   end
 
   assign lookup_address = ~lookup_address_inverted;
@@ -223,7 +221,6 @@ module pfc_lane_slice #(
   end
 
   always_ff @(posedge clk) begin
-    select_block <= lookup_block;
     select_first <= lookup_first;
     select_last <= lookup_last;
     select_address <= lookup_address;
@@ -398,7 +395,6 @@ module pfc_lane_slice #(
   end
 
   always_ff @(posedge clk) begin
-    update_block <= select_block;
     update_first <= select_first;
     update_last <= select_last;
     update_address_inverted <= ~select_address;
@@ -736,6 +732,10 @@ module pfc_lane_slice #(
       read_blocks <= read_blocks + 9'(ram_read_request);
     end
   end
+
+  // Rows arrive in block order and every block writes its descriptor at its last row, so the
+  // count of written blocks is the block number of the row in the update stage.
+  assign update_block = written_blocks[7:0];
 
   // The write data also loads on reads, where the macro ignores it. Address and data are stored
   // inverted, like the stage addresses.

@@ -19,11 +19,12 @@ module pfc_mapper (
   input  logic [7:0][31:0] chroma_base,
   input  logic [7:0][13:0] stride,
   output logic             row_valid,
-  output logic [7:0]       row_block,
   output logic             row_first,
   output logic             row_last,
   output logic [3:0]       row_tile_valid,
-  output logic [3:0][33:0] row_tile,
+  output logic [31:0]      row_address,
+  output logic [31:0]      row_next_address,
+  output logic [3:0]       row_next_group,
   input  logic [3:0]       lane_ready,
   input  logic             block_retired,
   output logic             record_error,
@@ -443,20 +444,15 @@ module pfc_mapper (
     current_next_group <= product_next_group;
   end
 
-  // Block numbers and the in-flight limit
-  logic [7:0] block_number;
-  logic       block_start;
+  // In-flight limit
+  logic block_start;
 
   assign block_start = issue && current_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      block_number <= 8'd0;
       blocks_in_flight <= 9'd0;
     end else begin
-      if (issue && current_rows_left == 2'd0) begin
-        block_number <= block_number + 8'd1;
-      end
       blocks_in_flight <= blocks_in_flight + {8'd0, block_start} - {8'd0, block_retired};
     end
   end
@@ -483,13 +479,12 @@ module pfc_mapper (
 
   // Row fields follow the current block every cycle and only count when row_valid is set
   always_ff @(posedge clk) begin
-    row_block <= block_number;
     row_first <= current_first;
     row_last <= current_rows_left == 2'd0;
     row_tile_valid <= current_lanes;
-    for (int lane = 0; lane < 4; lane++) begin
-      row_tile[lane] <= {current_next_group[lane] ? next_group_address : current_address, lane[1:0]};
-    end
+    row_address <= current_address;
+    row_next_address <= next_group_address;
+    row_next_group <= current_next_group;
   end
 
 endmodule

@@ -429,18 +429,29 @@ module pfc_registers (
   end
 
   // Counters
-  // Each counter adds its events into its own low byte. A wrap of the low byte leaves a carry,
-  // which one shared incrementer adds into the counter's upper 24 bits when its turn comes. The
-  // turns go round the 37 counters, so a counter waits at most 38 cycles for its turn, and with at
-  // most four events a cycle its low byte wraps at most once in 64 cycles. No carry is lost.
+  // Each counter adds its events into its own low part. A wrap of the low part leaves a carry,
+  // which one shared incrementer adds into the counter's upper bits when its turn comes. The turns
+  // go round the 37 counters, so a counter waits at most 38 cycles for its turn, and its low part
+  // must not wrap twice in that time. We size each low part for its largest step: eight bits for
+  // tile uses and hits (four a cycle), seven for corrected and dropped counts (three) and six for
+  // the rest (one).
   localparam int COUNTERS = 37;
 
+  function automatic int low_bits(int k);
+    if (k == 2 || k == 3) begin
+      return 8;
+    end
+    if (k >= 5 && ((k - 5) % 8 == 4 || (k - 5) % 8 == 5)) begin
+      return 7;
+    end
+    return 6;
+  endfunction
+
   logic [2:0]          counter_step [COUNTERS];
-  logic [7:0]          counter_low [COUNTERS];
-  logic [7:0]          counter_low_next [COUNTERS];
+  logic [31:0]         counter_value [COUNTERS];
+  logic [2:0]          counter_position [COUNTERS];
   logic [COUNTERS-1:0] counter_wrap;
   logic [COUNTERS-1:0] counter_carry;
-  logic [23:0]         counter_high [COUNTERS];
 
   // Counter k of the register map is counter k here for k < 8 and k - 3 above
   always_comb begin
@@ -462,47 +473,33 @@ module pfc_registers (
   end
 
   // Turns
-  // The turn is held one-hot, so that no decoder sits in front of the shared incrementer.
+  // The turn is held one-hot, so that no decoder sits in front of the shared incrementer. The
+  // incrementer works on bits 31:6, and a carry enters at the bit above its counter's low part.
   logic [5:0]          service_pointer;
   logic [5:0]          service_next;
   logic [COUNTERS-1:0] service_select;
-  logic [23:0]         high_selected;
-  logic [7:0]          low_selected;
-  logic                carry_selected;
-  logic [23:0]         high_sum;
-  logic [23:0]         high_data;
+  logic [31:0]         value_selected;
+  logic [2:0]          carry_position;
+  logic [25:0]         high_sum;
+  logic [25:0]         high_data;
 
   always_comb begin
-    high_selected = 24'd0;
-    low_selected = 8'd0;
-    carry_selected = 1'b0;
+    value_selected = 32'd0;
+    carry_position = 3'd0;
     for (int k = 0; k < COUNTERS; k++) begin
       if (service_select[k]) begin
-        high_selected = high_selected | counter_high[k];
-        low_selected = low_selected | counter_low[k];
-        carry_selected = carry_selected | counter_carry[k];
+        value_selected = value_selected | counter_value[k];
+      end
+      if (service_select[k] && counter_carry[k]) begin
+        carry_position = carry_position | counter_position[k];
       end
     end
   end
 
-  assign high_sum = high_selected + 24'(carry_selected);
-  assign high_data = core_rst_n ? high_sum : 24'd0;
-
-  // Low bytes and carries
-  always_comb begin
-    for (int k = 0; k < COUNTERS; k++) begin
-      {counter_wrap[k], counter_low_next[k]} = 9'(counter_low[k]) + 9'(counter_step[k]);
-    end
-  end
+  assign high_sum = value_selected[31:6] + 26'(carry_position);
+  assign high_data = core_rst_n ? high_sum : 26'd0;
 
   always_ff @(posedge core_clk) begin
-    for (int k = 0; k < COUNTERS; k++) begin
-      if (!core_rst_n) begin
-        counter_low[k] <= 8'd0;
-      end else begin
-        counter_low[k] <= counter_low_next[k];
-      end
-    end
     if (!core_rst_n) begin
       counter_carry <= '0;
     end else begin
@@ -510,17 +507,36 @@ module pfc_registers (
     end
   end
 
-  // Upper parts
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+    localparam int LOW = low_bits(k);
+
+    logic [LOW-1:0] counter_low;
+    logic [LOW-1:0] counter_low_next;
+
+    // Low part and carry
+    assign {counter_wrap[k], counter_low_next} = (LOW + 1)'(counter_low) + (LOW + 1)'(counter_step[k]);
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        counter_low <= '0;
+      end else begin
+        counter_low <= counter_low_next;
+      end
+    end
+
+    // Upper part
     pfc_gated_register #(
-      .WIDTH(24)
+      .WIDTH(32 - LOW)
     ) u_high (
       .clk        (core_clk),
       .test_enable(scan_en),
       .load       ((service_select[k] && counter_carry[k]) || !core_rst_n),
-      .data       (high_data),
-      .value      (counter_high[k])
+      .data       (high_data[25:LOW-6]),
+      .value      (counter_value[k][31:LOW])
     );
+
+    assign counter_value[k][LOW-1:0] = counter_low;
+    assign counter_position[k] = 3'd1 << (LOW - 6);
   end
 
   // Counter snapshot on the rising request level
@@ -585,7 +601,7 @@ module pfc_registers (
   );
 
   always_ff @(posedge snapshot_clk) begin
-    counter_snapshot <= {high_sum, low_selected};
+    counter_snapshot <= {high_sum, value_selected[5:0]};
   end
 
   // Interrupt events, four-phase handshake per bit

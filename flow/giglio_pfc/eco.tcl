@@ -146,6 +146,132 @@ dict for {driver pins} $over {
 }
 puts "Clock slew: $behind_delay delay cells and $split leaves, [dict size $over] drivers with pins over 60 ps at SS"
 
+# mc_ready into the heads
+# Each head's retire was an AND5 of mc_ready and the four lanes' finished flags. The placer puts
+# it in the middle of the strip, where the flags meet, up to 250 um and two buffers from the
+# head's registers: head 3's retire missed setup by 80 ps on the tenth pass's tree, before
+# routing. It is split into an AND4 of the flags, which stays in its place, and an AND2 with
+# mc_ready among the head's registers, fed from the buffer of mc_ready's tree nearest to them.
+# A trunk of BUFx16f every 70 um along the strip in place of mc_ready's whole tree was tried on
+# the ninth pass's base layout and made lane 0's FIFO 82 ps worse on placement parasitics,
+# so the tree stays.
+
+# Buffers below a net, and the other loads that they reach
+proc buffer_tree {net buffers_name loads_name} {
+  upvar $buffers_name buffers $loads_name loads
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[regexp {^BUFx} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      lappend buffers $inst
+      buffer_tree [output_net $inst] buffers loads
+    } else {
+      lappend loads $iterm
+    }
+  }
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  list $x $y
+}
+
+proc centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+# Takes the loads off the buffers below them, and removes the buffers and their nets
+proc remove_buffers {buffers loads} {
+  foreach load $loads {
+    $load disconnect
+  }
+  set nets [lmap buffer $buffers { output_net $buffer }]
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+proc new_cell {master prefix x y} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] [eco_name $prefix]]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+set port_loads [lmap iterm [[[$block findBTerm mc_ready] getNet] getITerms] {
+  expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}
+}]
+if {[llength $port_loads] != 1 || ![regexp {^BUFx} [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  utl::error FLW 953 "mc_ready does not enter through one port buffer"
+}
+set port_buffer [[lindex $port_loads 0] getInst]
+set root [output_net $port_buffer]
+set buffers {}
+set loads {}
+buffer_tree $root buffers loads
+puts "mc_ready: [llength $buffers] buffers, [llength $loads] loads"
+
+foreach load $loads {
+  set inst [$load getInst]
+  if {![string match "u_merge.g_head*" [$inst getName]] || ![regexp {^AND5} [[$inst getMaster] getName]]} continue
+  set flags {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] ne [[$load getMTerm] getName]} {
+      lappend flags [$iterm getNet]
+    }
+  }
+  set retire [output_net $inst]
+  set retire_buffers {}
+  set retire_loads {}
+  buffer_tree $retire retire_buffers retire_loads
+  lassign [centre $retire_loads] x y
+  lassign [$inst getLocation] flags_x flags_y
+  set name [$inst getName]
+  remove_buffers $retire_buffers $retire_loads
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  set flags_cell [new_cell AND4x1_ASAP7_75t_R eco_retire $flags_x $flags_y]
+  set flags_net [odb::dbNet_create $block [$flags_cell getName]_net]
+  foreach pin {A B C D} net $flags {
+    [$flags_cell findITerm $pin] connect $net
+  }
+  [$flags_cell findITerm Y] connect $flags_net
+  set gate [new_cell AND2x2_ASAP7_75t_L eco_retire $x $y]
+  [$gate findITerm A] connect $flags_net
+  [$gate findITerm Y] connect $retire
+  foreach iterm $retire_loads {
+    $iterm connect $retire
+  }
+  set nearest {}
+  foreach driver [concat [list $port_buffer] $buffers] {
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance [output_net $driver]]
+    }
+  }
+  [$gate findITerm B] connect [lindex $nearest 1]
+  puts [format "mc_ready: %s split, %d buffers and %d loads of its retire, which now starts at %.1f %.1f" \
+    $name [llength $retire_buffers] [llength $retire_loads] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+report_worst_slack -max -digits 1
+
 # Setup
 # Every RVT cell on a path within 5 ps at SS takes its LVT twin of the same footprint, so
 # neither placement nor wiring changes. Clock cells are left as they are.

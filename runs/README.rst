@@ -502,6 +502,16 @@ the stage did not produce that figure.
      - 0 router violations
      - \-
      - ``ninth_pass.rst``
+   * - ``giglio_pfc``
+     - tenth pass, RTL of ff10a39 (47,464 cells), ``mc_ready`` beside ``core_clk``, ff10a39
+     - global route
+     - -152.7
+     - -18,255.9
+     - 13,658 hold cells after the tree
+     - 0
+     - \-
+     - \-
+     - ``tenth_pass.rst``
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each level, written by
 ``signoff run --record``, which the ``record`` check compares later runs with.

@@ -26,8 +26,12 @@ while {[gets $plan line] >= 0} {
 if {![info exists scan_clock_cells]} {
   utl::error FLW 946 "shift plan gives no scan clock cells"
 }
-if {[llength $scan_chains] != 12} {
-  utl::error FLW 950 "shift plan gives the scan clock of [expr {[llength $scan_chains] / 3}] partitions, not 4"
+set planned {}
+foreach {partition master cells} $scan_chains {
+  dict set planned $partition 1
+}
+if {[dict size $planned] != 4} {
+  utl::error FLW 950 "shift plan gives the scan clock of [dict size $planned] partitions, not 4"
 }
 close $plan
 set scan_input [mux_scan_input u_apb_clock_mux]
@@ -150,8 +154,9 @@ puts "Clock slew: $behind_delay delay cells and $split leaves, [dict size $over]
 # Each head's retire was an AND5 of mc_ready and the four lanes' finished flags. The placer puts
 # it in the middle of the strip, where the flags meet, up to 250 um and two buffers from the
 # head's registers: head 3's retire missed setup by 80 ps on the tenth pass's tree, before
-# routing. It is split into an AND4 of the flags, which stays in its place, and an AND2 with
-# mc_ready among the head's registers, fed from the buffer of mc_ready's tree nearest to them.
+# routing. It is split into an AND4 of the flags, which stays in its place and drives the
+# retire's buffers, and an AND2 with mc_ready in front of the head's registers, fed from the
+# buffer of mc_ready's tree nearest to them.
 # A trunk of BUFx16f every 70 um along the strip in place of mc_ready's whole tree was tried on
 # the ninth pass's base layout and made lane 0's FIFO 82 ps worse on placement parasitics,
 # so the tree stays.
@@ -190,20 +195,6 @@ proc centre {iterms} {
   list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
 }
 
-# Takes the loads off the buffers below them, and removes the buffers and their nets
-proc remove_buffers {buffers loads} {
-  foreach load $loads {
-    $load disconnect
-  }
-  set nets [lmap buffer $buffers { output_net $buffer }]
-  foreach buffer $buffers {
-    odb::dbInst_destroy $buffer
-  }
-  foreach net $nets {
-    odb::dbNet_destroy $net
-  }
-}
-
 proc new_cell {master prefix x y} {
   set block [ord::get_db_block]
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] [eco_name $prefix]]
@@ -238,37 +229,45 @@ foreach load $loads {
   set retire_buffers {}
   set retire_loads {}
   buffer_tree $retire retire_buffers retire_loads
-  lassign [centre $retire_loads] x y
   lassign [$inst getLocation] flags_x flags_y
   set name [$inst getName]
-  remove_buffers $retire_buffers $retire_loads
   foreach iterm [$inst getITerms] {
     $iterm disconnect
   }
   odb::dbInst_destroy $inst
-  set flags_cell [new_cell AND4x1_ASAP7_75t_R eco_retire $flags_x $flags_y]
-  set flags_net [odb::dbNet_create $block [$flags_cell getName]_net]
+  set flags_cell [new_cell AND4x2_ASAP7_75t_R eco_retire $flags_x $flags_y]
   foreach pin {A B C D} net $flags {
     [$flags_cell findITerm $pin] connect $net
   }
-  [$flags_cell findITerm Y] connect $flags_net
-  set gate [new_cell AND2x2_ASAP7_75t_L eco_retire $x $y]
-  [$gate findITerm A] connect $flags_net
-  [$gate findITerm Y] connect $retire
+  [$flags_cell findITerm Y] connect $retire
+  # One AND2 in front of the retire's loads on each net of its buffer chain
+  set groups {}
   foreach iterm $retire_loads {
-    $iterm connect $retire
+    dict lappend groups [[$iterm getNet] getName] $iterm
   }
-  set nearest {}
-  foreach driver [concat [list $port_buffer] $buffers] {
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$nearest eq {} || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance [output_net $driver]]
+  dict for {net_name group} $groups {
+    set net [$block findNet $net_name]
+    lassign [centre $group] x y
+    set gate [new_cell AND2x2_ASAP7_75t_L eco_retire $x $y]
+    set output [odb::dbNet_create $block [$gate getName]_net]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
     }
+    [$gate findITerm A] connect $net
+    [$gate findITerm Y] connect $output
+    set nearest {}
+    foreach driver [concat [list $port_buffer] $buffers] {
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance [output_net $driver]]
+      }
+    }
+    [$gate findITerm B] connect [lindex $nearest 1]
   }
-  [$gate findITerm B] connect [lindex $nearest 1]
-  puts [format "mc_ready: %s split, %d buffers and %d loads of its retire, which now starts at %.1f %.1f" \
-    $name [llength $retire_buffers] [llength $retire_loads] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  puts [format "mc_ready: %s split, %d buffers of its retire kept, AND2 before %d loads on %d nets" \
+    $name [llength $retire_buffers] [llength $retire_loads] [dict size $groups]]
 }
 report_worst_slack -max -digits 1
 
@@ -321,6 +320,31 @@ foreach inst [path_cells [setup_paths 5.0]] {
   incr upsized
 }
 puts "Setup: $upsized buffers sized up"
+
+# Long wires on those paths
+# A path pin that a far driver reaches at over 120 ps of slew at SS is set by the wire: on the
+# tenth pass's base layout, lane 0's sample gate 6 took mc_ready 67 ps after its buffer, at 203 ps
+# of slew, and its setup time grew to 96 ps. A BUFx12f halfway along the wire takes such a pin
+# over when the driver stands more than 30 um away.
+set repeated {}
+foreach path [setup_paths 5.0] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= 120.0} continue
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || [dict exists $repeated [$iterm getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [link_net $net]} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [$driver isBlock]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [pin_xy $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= [ord::microns_to_dbu 30.0]} continue
+    set cell [insert_before $iterm BUFx12f_ASAP7_75t_L eco_setup_wire]
+    $cell setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+    dict set repeated [$iterm getName] 1
+  }
+}
+puts "Setup: [dict size $repeated] pins behind long wires take a repeater"
 report_worst_slack -max -digits 1
 
 # Data slew

@@ -309,15 +309,15 @@ proc eco_open {sdc} {
 }
 
 # Delay cells of the master ahead of a clock pin, one at a time at the far end of the chain,
-# while the pin's mean arrival at SS is more than half a cell short of the target, up to LIMIT
+# while the pin's mean arrival at SS is more than SHARE of a cell short of the target, up to LIMIT
 # cells. Returns the count, the arrival before and the arrival after.
-proc delay_to_target {pin target master limit} {
+proc delay_to_target {pin target master limit {share 0.5}} {
   set arrival [mean_arrival [list $pin]]
   set start $arrival
   set input $pin
   set cells 0
   set step 0.0
-  while {$target - $arrival > $step / 2.0 && $cells < $limit} {
+  while {$target - $arrival > $step * $share && $cells < $limit} {
     set cell [insert_before $input $master eco_partition_scan_clock]
     set input [$cell findITerm A]
     incr cells

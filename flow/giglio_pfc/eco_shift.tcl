@@ -41,16 +41,21 @@ puts $plan "scan_clock_cells $delay_master $delay_cells"
 # 1. The top's own timing reads the partitions' function-mode views, which carry no scan clock, so
 # it does not see these paths. Delay cells at each partition's scan_clk pin bring its arrival to
 # the top's core mean less the partition's own insertion (ECO_PARTITION_INSERTION, in ps at SS),
-# within half a cell. Function mode never uses these pins' clock.
+# with HB4xp67 cells while a whole cell is still short, and then with HB1xp67 cells to within half
+# of one. HB4xp67 alone, to within half a cell, left the tenth pass's partitions 44 ps early to
+# 29 ps late. Function mode never uses these pins' clock.
 set insertion $::env(ECO_PARTITION_INSERTION)
 set core_mean [mean_arrival $core_sinks]
 set target [expr {$core_mean - $insertion}]
 puts [format "Partition scan clock: core tree mean %.1f ps at SS, pin target %.1f ps" $core_mean $target]
 foreach partition {u_channel0 u_channel1 u_channel2 u_channel3} {
   set pin [[$block findInst $partition] findITerm scan_clk]
-  lassign [delay_to_target $pin $target $delay_master 12] cells start arrival
-  puts [format "Partition scan clock: %s %.1f ps, %d delay cells, %.1f ps" $partition $start $cells $arrival]
+  lassign [delay_to_target $pin $target $delay_master 12 1.0] cells start arrival
+  lassign [delay_to_target $pin $target HB1xp67_ASAP7_75t_R 4] fine_cells
+  set arrival [mean_arrival [list $pin]]
+  puts [format "Partition scan clock: %s %.1f ps, %d and %d delay cells, %.1f ps" $partition $start $cells $fine_cells $arrival]
   puts $plan "partition_scan_clock $partition $delay_master $cells"
+  puts $plan "partition_scan_clock $partition HB1xp67_ASAP7_75t_R $fine_cells"
 }
 report_worst_slack -min -digits 1
 

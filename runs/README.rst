@@ -512,6 +512,16 @@ the stage did not produce that figure.
      - \-
      - \-
      - ``tenth_pass.rst``
+   * - ``giglio_pfc``
+     - tenth pass, detailed route and finish, flow inputs of ff10a39
+     - finish
+     - -73.4 (flow report); -87.9 (``mc_ready`` into lane 0's sample gate 6)
+     - -15,778.8
+     - flat -148.7 at SS (before the ECO rounds)
+     - 0
+     - 0 router violations
+     - \-
+     - ``tenth_pass.rst``
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each level, written by
 ``signoff run --record``, which the ``record`` check compares later runs with.

@@ -122,17 +122,77 @@ brought to the free flops with delay cells, so the whole tree stands about 55 ps
 The port budgets count from the mean arrival, so this moves no port path, but the mean over
 both levels is held to 595 +-25 ps by ``make clock-levels``.
 
-Top: detailed route
--------------------
+Top: detailed route and finish
+------------------------------
 
 ``make giglio_pfc-final FLOW_CORES=12``, started at the end of global route: violations 26,406
-(25 min) → 3,752 (39 min) → 2,603 (26 min) → 222 (25 min) → 94 (18 min) → 14 → 3 ..., each
-iteration slower than the ninth pass's (25,718 → 3,600 → 2,423 → 119 → 13 → 6 → 4 → 4 → 0 in
-1 h 23 min in all). From the fourth iteration on it ran on one or two threads, on a few regions.
+→ 3,752 → 2,603 → 222 → 94 → 14 → 2 → 2 → 0 in 2 h 48 min, peak 29.3 GB (ninth pass: 25,718 →
+3,600 → 2,423 → 119 → 13 → 6 → 4 → 4 → 0 in 1 h 23 min). From the fourth iteration on it ran on
+one or two threads, on a few regions, for 25, 18, 21 and 12 min.
+
+The flow's finish report gives -73.44 ps WNS and -15,778.8 ps TNS (ninth pass -152.6 ps and
+-13,188.7 ps, on ``mc_ready``). The same database timed in its own session, without the flow's
+report settings, puts lane 0's sample gate 6 first at -87.9 ps: ``mc_ready`` reaches it through
+three buffers and the lane's AND2, and the last wire takes 67.2 ps at 202.9 ps of slew, so that
+the gate's setup time is 96.2 ps. Next come the counters' upper parts (-73.4 ps at
+``g_counter[7]``), whose shared incrementer now works on 26 bits, lane 0's sample gates and
+merge FIFO count, and head 3 (-74.6 ps before the ECO round on placement parasitics).
+
+Own checks on this base layout, before any ECO round (``make -j4 -k flat-timing clock-levels
+LEVELS_TOP=<the top's base results>``), with the partition's ``eco3``. They fail, as the ninth
+pass's base did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tenth pass base
+     - ninth pass base
+   * - flat ``func`` setup / hold at SS
+     - -96.7 / -148.7 ps
+     - -134.6 / -132.1 ps
+   * - flat ``func`` setup / hold at FF
+     - -25.5 / -96.1 ps
+     - -25.7 / -106.2 ps
+   * - flat ``shift`` hold at SS / FF
+     - -604.7 / -349.4 ps
+     - -505.4 / -319.1 ps
+   * - ``core_clk`` over both levels at SS
+     - 398.7 to 760.5 ps, mean 628.2 ps
+     - 373.0 to 708.9 ps, mean 570.4 ps
+   * - ``core_clk`` port registers of the top at FF
+     - -29.9 to +33.8 ps from the mean
+     - 
+   * - each ``rx_clk``
+     - 350.7 to 451.1 ps (the partition's own spread)
+     - 350.7 to 451.0 ps
+
+The mean of ``core_clk`` misses 595 +-25 ps by 8.2 ps, the cost of the later register root; the
+ninth pass met it. ``rx_clk`` is set by the partition's tree, which this pass does not change:
+its read pointer synchronizers stand 57 ps after the partition's mean, and the top's branch to
+each ``rx_clk`` pin is already its shortest (39.9 ps against a target of 17 ps).
+
+First ECO round, planned on this layout
+---------------------------------------
+
+The round's sessions, as committed with this record, were run on this base without their
+route, to try their new steps:
+
+- the partitions' scan clocks: HB4xp67 cells alone, each added while the pin was more than half
+  a cell short, left the four pins 781.8 to 854.5 ps against a target of 825.4 ps. HB4xp67
+  cells while a whole cell is short and then HB1xp67 cells bring them to 817.9 to 835.5 ps;
+- the heads' retire split. The first form moved the AND2 to the head's registers and took
+  away the retire's buffers, so that the AND4 in the middle of the strip drove 250 um of wire
+  itself: head 3 came to -272 ps on placement parasitics. The AND4 now drives the retire's own
+  buffers, and an AND2 with ``mc_ready`` stands in front of the registers; head 3 then leaves
+  the worst 30 paths (-74.6 ps before the round);
+- long wires on setup paths: 9 pins that a driver over 30 um away reaches at over 120 ps of
+  slew take a BUFx12f halfway along the wire;
+- hold rounds of 3,218, 1,109, 174 and 29 cells, and 109 for shift hold (79 endpoints in the plan).
 
 Not run
 -------
 
-- The top's finish, its three ECO rounds, its sign-off and our own checks on this pass. The
-  first ECO round's route takes about 2 h 15 min after the base's finish, which did not fit in
-  the working session that began this pass.
+- The top's three ECO rounds, its sign-off and our own checks but flat timing and clock levels
+  on this pass. The base's detailed route took 2 h 48 min, and the first ECO round's route of
+  every signal net would not have ended within the working session.

@@ -422,8 +422,8 @@ levels.
    * - size
      - 48,057 synthesized cells, buffers and ties aside, against 48,000 (1.5 times the locked
        32,000). The count is of the top's synthesis from the RTL of fec7e8c; the RTL just before
-       it (4d32b0e) gives 47,951, and 47,595 was the first pass's count. Mended in the tenth
-       pass (``tenth_pass.rst``)
+       it (4d32b0e) gives 47,951 (tenth pass, ``tenth_pass.rst``), and 47,595 was the first pass's
+       count. Mended in the tenth pass
    * - electrical
      - 3 library pins over 320 ps at SS, on one net behind a BUFx16f: ``_47534_/A`` 321.3 ps,
        ``_73004_/A`` 321.2 ps, ``_78673_/A1`` 320.9 ps

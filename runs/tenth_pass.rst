@@ -24,7 +24,8 @@ Three parts of the top were rewritten with the same behaviour at every port:
 - The mapper sends one row address, its next-group address and a select bit per lane, instead
   of four 34-bit lane addresses. Each lane selects in front of its lookup register.
 
-``make giglio_pfc-synth`` with ``signoff run --only size`` on each tree:
+``make giglio_pfc-synth`` with ``signoff run --only size`` on each tree (4d32b0e from a
+checkout of its own, with its own work area):
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +34,10 @@ Three parts of the top were rewritten with the same behaviour at every port:
      - logic cells
      - mapped cells
      - size check
+   * - 4d32b0e, just before fec7e8c
+     - 47,951
+     - 51,015
+     - passes, 49 to spare
    * - fec7e8c to 7a34603
      - 48,057
      - 51,120
